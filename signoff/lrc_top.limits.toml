@@ -1,0 +1,74 @@
+# Load return and coalescing unit, top level: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 38000                     # ceiling, twice the top's own estimate of 19,000
+
+[limits]
+ir_drop_pct = 2.5                 # the top's share of 3% per rail; a partition keeps 0.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.6
+
+# Clocks: core 1.067 GHz, ring 100 MHz, scan shift 100 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.937
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# Port budgets
+[[timing.port]]
+name = ["wb_*"]
+modes = ["func"]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.422]
+output_ns = [0.0, 0.422]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Throughput and return latency, from the workload run
+[[goal]]
+figure = "bench_cycles_per_load"
+max = 2.0
+
+[[goal]]
+figure = "bench_return_latency_cycles"
+max = 12
