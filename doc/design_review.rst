@@ -1,0 +1,141 @@
+==================================================
+Load return and coalescing unit: design review
+==================================================
+
+The plan was reviewed before any design work against the statement of work
+alone, by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the boundaries and corners, the clock and power
+plans, and the design's own hazards. Each finding below came with a failing
+case, and the plan was changed for every one of them. The specification
+describes the design as fixed.
+
+Each finding is covered by a bench run (named by its ``+test`` argument) or by
+a layout run. None of these has run yet, so every one is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - At 24 lines, one load with lane i at address 128*i. Leaders 0 to 23
+       take every entry, lane 0's line merges and frees entry 0, and leader 24
+       gets entry 0. The task for lane 24's line also matches lane 0, whose
+       metadata still names entry 0, and overwrites it. Also, load B reuses
+       load A's slot with lane 3 inactive and returns A's data in lane 3.
+     - serious, wrong data
+     - Lane flops per slot in each partition: active and fault bits written
+       when the warp takes the slot, and a pending bit per lane and window set
+       by the metadata write and cleared by the merging task. Tasks write only
+       pending lanes, and writeback zeroes inactive lanes.
+     - ``+test=review_lines24`` (128-byte stride over 32 lanes at 24 lines),
+       ``+test=review_slot_reuse``
+     - planned
+   * - 2
+     - Load A needs both windows of line X. Window 0 returns, A merges it and
+       its slot is released while window 1 is still out. Load B then hits X
+       needing window 0, which still reads as requested and arrived but is no
+       longer held. No request or task follows, and B never retires.
+     - serious, hang
+     - Releasing a window slot clears the window's requested and arrived
+       state, so a later hit requests it again.
+     - ``+test=review_released_window``
+     - planned
+   * - 3
+     - One free entry and two free slots. Leader N is broadcast and allocates a
+       cycle later, while leader N+1 is picked on the old counts, and its lanes
+       are marked served before it finds nothing free. Also, with credits
+       withheld for ten cycles, five coalesced misses queue ten requests into
+       a short queue.
+     - serious, lost requests and hang
+     - Entry, slots and cap are reserved at the pick, counting the leader
+       still in tracking. Unsent requests are a bit per slot and sector,
+       picked round robin, which cannot overflow.
+     - ``+test=review_full`` (entries and slots nearly full),
+       ``+test=review_credits`` (credits withheld for 50 cycles under a miss
+       stream), the tracking models in the section Line tracking protocol of
+       the specification
+     - planned
+   * - 4
+     - At 48 lines, entry and window need 7 bits, but ``sreq_tag`` and
+       ``sret_tag`` have 6.
+     - serious, wrong data in the accepted range
+     - The tag is the line buffer's window slot, 6 bits at any ``LINES``, with
+       a table from slot to entry and window.
+     - ``+test=review_lines24`` and ``+test=lines48`` (bench built at 48
+       lines), both with returns in random order
+     - planned
+   * - 5
+     - A load slot held from accept to writeback, about the latency plus 22 to
+       26 cycles, runs out near 40 cycles of latency at one load per two
+       cycles, before the line entries do.
+     - serious, throughput
+     - A warp takes its slot when it becomes the current warp and frees it at
+       the assembly read, so full rate holds to about 45 cycles.
+     - ``+test=workload`` at 40 cycles (cycles per load held to 2.0 by the
+       locked goal), ``+test=review_latency48`` (reports the rate that the slot
+       bound gives)
+     - planned
+   * - 6
+     - A ring write that changes the cap from 16 to 15 lands in the core's first
+       cycle after reset, the unsynchronized capture at reset end takes 0, and
+       no leader is ever broadcast. Also, a ring reset alone flips the toggle
+       only after an odd number of writes.
+     - serious, hang and wrong settings
+     - The core captures the settings only on a synchronized toggle edge. The
+       ring stop flips the toggle after each write, after its own reset and on
+       a resend request at the end of a core reset. ``ld_ready`` stays low
+       until the first capture, and the cap is clamped to 1 to ``LINES``.
+     - ``+test=resets`` (each reset alone in mid-traffic, and an access in the
+       first cycle after each), ``+test=ring`` (a write in the first core cycle
+       after reset, caps of 0 and above ``LINES``), the crossing check of
+       sign-off
+     - planned
+   * - 7
+     - Sign-off wants a buffer at each switching port. With revision A's 573
+       sector port buffers beside the centre-third pins, revision B must move
+       them all, against a limit of about 570 cells (3% of the top).
+     - serious, revision B misses its limit
+     - The sector port buffers and registers are placed and fixed at the
+       boundary of the west and centre thirds in revision A, so B only
+       reroutes.
+     - the trial pin move on revision A's placed top, with cells added and
+       moved counted by the frozen check
+     - planned
+   * - 8
+     - The eight 64x64 macros draw 12.8 mW in about 110 x 55 um, about
+       2.1 W/mm2. Point-fed bumps give an estimated 3.6% of drop and pad-fed
+       ones 1.7%, over the top's earlier 2.0% share, while a partition's own
+       drop is near 0.2%.
+     - serious, IR target
+     - The 3% is split as 2.5% for the top and 0.5% for a partition. Each bump
+       is fed over its pad's strap points, and M8 and M9 are widened over the
+       line buffer.
+     - sign-off ir at both levels, with the feed points stated in each
+       configuration
+     - planned
+   * - 9
+     - The 512-bit window bus can only run east and west on M6 (M7 is
+       vertical), taking a band of about 55 um of M6 over the partitions, where
+       the top's M6 straps must feed the partitions' M5 stripes. A partition's
+       own IR run, fed along whole stripes, would not see the starved band.
+     - serious, IR and routing
+     - M6 supply straps are interleaved through the bus, part of the bus runs
+       in the top band on M4 and M6, and a partition's own IR run is fed at
+       the top's M6 crossings.
+     - the top global-route congestion map, sign-off ir of the partition with
+       those feed points
+     - planned
+   * - 10
+     - A partition of 75 x 105 um also holds its nine SRAMs, so at about
+       3,700 um2 of cells its utilization is 54 to 59%, not 48%.
+     - moderate, floorplan size
+     - Utilization is counted over the core less the macros, and the
+       partition grows to about 75 x 118 um and the die to about 180 um tall.
+     - the floorplan check in CI, reporting utilization by that count
+     - planned
