@@ -1,0 +1,55 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $results/5_scan_chains.odb
+read_sdc $::env(SDC_FILE)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set scan_en_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+
+set report [open $::env(REPORTS_DIR)/6_place.rpt w]
+puts $report [format "utilization %.1f%% (%.0f um2 of cells, taps and buffers over %.0f um2 of core less %.0f um2 of macros)" \
+  [expr {100 * $cell_area / ($core_area - $macro_area)}] $cell_area $core_area $macro_area]
+puts $report [format "setup worst slack %.1f ps, tns %.1f ps (slow corner)" \
+  [worst_slack -max] [total_negative_slack -max]]
+puts $report "scan_en port drives $scan_en_loads pins"
+close $report
+report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/6_place_ends.rpt
+report_checks -path_delay max -fields {slew cap input_pins fanout} -digits 1 > $::env(REPORTS_DIR)/6_place_paths.rpt
+report_design_area
+report_worst_slack -max
+report_tns
+
+write_db $results/6_place.odb
+write_def $results/6_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $results/6_place.v
+
+# Congestion of a trial global route, for the report only; the checkpoint above keeps no routes.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_place_congestion.rpt
