@@ -1,0 +1,163 @@
+// Sector requests: unsent sectors as a bit per window slot and sector.
+// While a credit is left, one slot with unsent sectors is picked round robin each cycle
+// and all of its unsent sectors go out as one request, with the line looked up over the
+// two following cycles. Nothing is queued, so withheld credits can never overflow anything.
+module lrc_requests #(
+  parameter LINES = 32
+) (
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire [5:0]          set_slot0,
+  input  wire [1:0]          set_sectors0,
+  input  wire [5:0]          set_slot1,
+  input  wire [1:0]          set_sectors1,
+  output reg  [127:0]        unsent,
+  input  wire [41*LINES-1:0] entry_lines,
+  input  wire [447:0]        slot_windows,
+  output reg                 sreq_valid,
+  output reg  [41:0]         sreq_addr,
+  output reg  [1:0]          sreq_sectors,
+  output reg  [5:0]          sreq_tag,
+  input  wire                sreq_credit
+);
+
+  reg rst_q;
+
+  always @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  // credits
+  reg       credit_in;
+  reg [6:0] credits;
+  wire      send;
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      credit_in <= 1'b0;
+      credits <= 7'd0;
+    end else begin
+      credit_in <= sreq_credit;
+      credits <= credits + {6'd0, credit_in} - {6'd0, send};
+    end
+  end
+
+  // round robin pick of a slot with unsent sectors
+  reg  [5:0]  pointer;
+  wire [63:0] waiting;
+  genvar g;
+
+  generate
+    for (g = 0; g < 64; g = g + 1) begin : g_waiting
+      assign waiting[g] = unsent[2*g] | unsent[2*g+1];
+    end
+  endgenerate
+
+  wire [63:0] above = waiting & ~({64{1'b1}} >> (6'd63 - pointer));
+  reg  [5:0]  above_low;
+  reg  [5:0]  waiting_low;
+  integer     s;
+
+  always @(*) begin
+    above_low = 6'd0;
+    waiting_low = 6'd0;
+    for (s = 63; s >= 0; s = s - 1) begin
+      if (above[s]) begin
+        above_low = s[5:0];
+      end
+      if (waiting[s]) begin
+        waiting_low = s[5:0];
+      end
+    end
+  end
+
+  wire [5:0] chosen = (|above) ? above_low : waiting_low;
+
+  assign send = (credits != 7'd0) & (|waiting);
+
+  // unsent bits
+  wire [127:0] sent_mask = {126'd0, {2{send}}} << {chosen, 1'b0};
+  wire [127:0] set_mask0 = {126'd0, set_sectors0} << {set_slot0, 1'b0};
+  wire [127:0] set_mask1 = {126'd0, set_sectors1} << {set_slot1, 1'b0};
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      unsent <= 128'd0;
+    end else begin
+      unsent <= (unsent & ~sent_mask) | set_mask0 | set_mask1;
+    end
+  end
+
+  // picked request
+  reg       picked_valid;
+  reg [5:0] picked_slot;
+  reg [1:0] picked_sectors;
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      picked_valid <= 1'b0;
+      picked_slot <= 6'd0;
+      picked_sectors <= 2'd0;
+      pointer <= 6'd0;
+    end else begin
+      picked_valid <= send;
+      picked_slot <= chosen;
+      picked_sectors <= unsent[2*chosen +: 2];
+      if (send) begin
+        pointer <= chosen;
+      end
+    end
+  end
+
+  // window lookup, then the line and the request registers
+  reg       lookup_valid;
+  reg [5:0] lookup_slot;
+  reg [1:0] lookup_sectors;
+  reg [6:0] lookup_window;
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= picked_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    lookup_slot <= picked_slot;
+    lookup_sectors <= picked_sectors;
+    lookup_window <= slot_windows[7*picked_slot +: 7];
+  end
+
+  reg [40:0] line;
+  integer    e;
+
+  always @(*) begin
+    line = 41'd0;
+    for (e = 0; e < LINES; e = e + 1) begin
+      if (lookup_window[6:1] == e[5:0]) begin
+        line = entry_lines[41*e +: 41];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      sreq_valid <= 1'b0;
+      sreq_addr <= 42'd0;
+      sreq_sectors <= 2'd0;
+      sreq_tag <= 6'd0;
+    end else if (lookup_valid) begin
+      sreq_valid <= 1'b1;
+      sreq_addr <= {line, lookup_window[0]};
+      sreq_sectors <= lookup_sectors;
+      sreq_tag <= lookup_slot;
+    end else begin
+      sreq_valid <= 1'b0;
+      sreq_addr <= 42'd0;
+      sreq_sectors <= 2'd0;
+      sreq_tag <= 6'd0;
+    end
+  end
+
+endmodule
