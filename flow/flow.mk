@@ -1,4 +1,4 @@
-# Physical flow from floorplan to placement, partition first, then the top with the partition's views
+# Physical flow, partition first to GDS and its views, then the top with those views
 
 PNR_DIR := $(BUILD)/pnr
 PART_PNR := $(PNR_DIR)/lrc_part
@@ -13,6 +13,19 @@ TOP_MAX_LAYER := M7
 MIN_LAYER := M2
 PLACE_DENSITY := 0.6
 
+# Settings after placement, in ps: slow corner for setup, fast for hold, and the clock tree's
+# targets, which every stage from the tree on checks. Detailed routing starts only from global
+# routes that fit the tracks, within 5% of the period of setup and 5 ps of hold.
+ROUTE_SETTINGS := CORNERS="slow fast" SETUP_MARGIN=0 HOLD_MARGIN=10 MAX_SKEW=100 MAX_INSERTION=595 \
+    ROUTE_SETUP_LIMIT=47 ROUTE_HOLD_LIMIT=5
+
+# Share of each layer's tracks that global routing keeps back for detailed routing. In the top's
+# band M6 carries the window bus and the return data and reaches no pin, so it keeps back 10%.
+# At 25% the band overflowed east of the sector port fence, with M6 at 74% of its tracks and M2
+# and M4 at about a third.
+PART_ADJUSTMENTS := LAYER_ADJUSTMENTS="M2-M5 0.25"
+TOP_ADJUSTMENTS := LAYER_ADJUSTMENTS="M2-M7 0.25 M6 0.10"
+
 FLOW_COMMON := flow/setup.tcl
 
 PART_ENV := FLOW_DIR=flow PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(THREADS) \
@@ -24,18 +37,18 @@ TOP_ENV := FLOW_DIR=flow PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(THREADS) \
     DESIGN_NAME=lrc_top RESULTS_DIR=$(TOP_PNR) REPORTS_DIR=$(TOP_PNR)/reports \
     NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
     MIN_ROUTING_LAYER=$(MIN_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
-    ADDITIONAL_LEFS=$(PART_PNR)/lrc_part.lef ADDITIONAL_LIBS=$(PART_PNR)/lrc_part.lib
+    ADDITIONAL_LEFS=$(PART_PNR)/lrc_part.lef ADDITIONAL_LIBS=$(PART_PNR)/lrc_part_%CORNER%.lib
 
 # One stage: $(1) level (PART or TOP), $(2) checkpoint name, $(3) script, $(4) inputs beside the
-# script and the previous checkpoint, $(5) further outputs. A stage reruns when the checksums of
-# its inputs or its settings change.
+# script and the previous checkpoint, $(5) further outputs, $(6) settings beside the level's. A
+# stage reruns when the checksums of its inputs or its settings change.
 define pnr_stage
 $$($(1)_PNR)/$(2).sum: FORCE $(4)
-	$$(call stamp,$(FLOW_COMMON) $(3) $(4),$$($(1)_ENV))
+	$$(call stamp,$(FLOW_COMMON) $(3) $(4),$$($(1)_ENV) $(6))
 
 $$($(1)_PNR)/$(2).odb $$($(1)_PNR)/$(2).def $(5) &: $$($(1)_PNR)/$(2).sum
 	mkdir -p $$($(1)_PNR)/reports
-	$$($(1)_ENV) $$(PNR) $$(PNR_FLAGS) $(3) > $$($(1)_PNR)/$(2).log 2>&1 \
+	$$($(1)_ENV) $(6) $$(PNR) $$(PNR_FLAGS) $(3) > $$($(1)_PNR)/$(2).log 2>&1 \
 	    || { tail -n 30 $$($(1)_PNR)/$(2).log; exit 1; }
 endef
 
@@ -45,23 +58,60 @@ $(eval $(call pnr_stage,PART,2_scan_swap,flow/scan_swap.tcl,$(PART_PNR)/1_floorp
 $(eval $(call pnr_stage,PART,3_macros,flow/lrc_part/macros.tcl,$(PART_PNR)/2_scan_swap.odb))
 $(eval $(call pnr_stage,PART,4_pdn,flow/lrc_part/pdn.tcl,$(PART_PNR)/3_macros.odb))
 $(eval $(call pnr_stage,PART,5_scan_chains,flow/scan_chains.tcl,$(PART_PNR)/4_pdn.odb))
-$(eval $(call pnr_stage,PART,6_place,flow/place.tcl,$(PART_PNR)/5_scan_chains.odb,$(PART_PNR)/6_place.v))
+$(eval $(call pnr_stage,PART,6_place,flow/place.tcl,$(PART_PNR)/5_scan_chains.odb,$(PART_PNR)/6_place.v,\
+    $(PART_ADJUSTMENTS)))
 
-# Abstract of the placed partition for the top: LEF and slow-corner Liberty
-$(PART_PNR)/7_abstract.sum: FORCE $(PART_PNR)/6_place.odb
-	$(call stamp,$(FLOW_COMMON) flow/abstract.tcl $(PART_PNR)/6_place.odb,$(PART_ENV))
+# Clock tree, routing and the finished layout
+ROUTE_COMMON := flow/report.tcl $(PART_SDC)
+$(eval $(call pnr_stage,PART,7_cts,flow/cts.tcl,$(PART_PNR)/6_place.odb $(ROUTE_COMMON),,$(ROUTE_SETTINGS)))
+$(eval $(call pnr_stage,PART,8_grt,flow/grt.tcl,$(PART_PNR)/7_cts.odb $(ROUTE_COMMON),,\
+    $(ROUTE_SETTINGS) $(PART_ADJUSTMENTS)))
+$(eval $(call pnr_stage,PART,9_drt,flow/drt.tcl,$(PART_PNR)/8_grt.odb $(ROUTE_COMMON),,$(ROUTE_SETTINGS)))
+$(eval $(call pnr_stage,PART,final,flow/finish.tcl,$(PART_PNR)/9_drt.odb $(ROUTE_COMMON),\
+    $(PART_PNR)/final.v $(PART_PNR)/final.spef,$(ROUTE_SETTINGS)))
 
-$(PART_PNR)/lrc_part.lef $(PART_PNR)/lrc_part.lib &: $(PART_PNR)/7_abstract.sum
-	$(PART_ENV) $(PNR) $(PNR_FLAGS) flow/abstract.tcl > $(PART_PNR)/7_abstract.log 2>&1 \
-	    || { tail -n 30 $(PART_PNR)/7_abstract.log; exit 1; }
+# GDS of the finished layout with the cells' own, merged by KLayout. The register file macros
+# have no layout in the kit, and stay as their abstracts' empty cells.
+KLAYOUT ?= klayout
+CELL_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(FLOW_PLATFORM)/lef/fakeregfile_32x46.lef $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
+CELL_GDS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+merge_gds = $(KLAYOUT) -zz -r flow/merge_gds.py -rd tech=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+    -rd lefs="$(abspath $(CELL_LEFS) $(3))" -rd gds="$(CELL_GDS) $(4)" -rd layout_def=$(1) -rd top=$(2) \
+    -rd empty='fakeregfile_.*' -rd out=$@
+
+$(PART_PNR)/final.gds.sum: FORCE $(PART_PNR)/final.def
+	$(call stamp,flow/merge_gds.py $(PART_PNR)/final.def $(CELL_GDS),$(KLAYOUT))
+
+$(PART_PNR)/final.gds: $(PART_PNR)/final.gds.sum
+	$(call merge_gds,$(PART_PNR)/final.def,lrc_part) > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+# Views for the top: the abstract and a timing model for each corner, each corner in a session of
+# its own and the sessions one after the other
+VIEW_INPUTS := $(FLOW_COMMON) flow/abstract.tcl $(PART_SDC) $(PART_PNR)/final.odb $(PART_PNR)/final.spef
+define part_view
+$(PART_PNR)/view_$(1).sum: FORCE $(PART_PNR)/final.odb $(PART_PNR)/final.spef
+	$$(call stamp,$(VIEW_INPUTS),$(PART_ENV) CORNERS=$(1) $(3))
+
+$(PART_PNR)/lrc_part_$(1).lib $(2) &: $(PART_PNR)/view_$(1).sum | $(4)
+	$(PART_ENV) CORNERS=$(1) $(3) $$(PNR) $$(PNR_FLAGS) flow/abstract.tcl > $(PART_PNR)/view_$(1).log 2>&1 \
+	    || { tail -n 30 $(PART_PNR)/view_$(1).log; exit 1; }
+endef
+$(eval $(call part_view,slow,$(PART_PNR)/lrc_part.lef,ABSTRACT_LEF=$(PART_PNR)/lrc_part.lef))
+$(eval $(call part_view,typical,,,$(PART_PNR)/lrc_part_slow.lib))
+$(eval $(call part_view,fast,,,$(PART_PNR)/lrc_part_typical.lib))
+PART_VIEWS := $(PART_PNR)/lrc_part.lef $(addprefix $(PART_PNR)/lrc_part_,slow.lib typical.lib fast.lib)
 
 # Top
-$(eval $(call pnr_stage,TOP,1_floorplan,flow/lrc_top/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(PART_PNR)/lrc_part.lef $(PART_PNR)/lrc_part.lib))
+$(eval $(call pnr_stage,TOP,1_floorplan,flow/lrc_top/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(PART_PNR)/lrc_part.lef $(PART_PNR)/lrc_part_slow.lib))
 $(eval $(call pnr_stage,TOP,2_scan_swap,flow/scan_swap.tcl,$(TOP_PNR)/1_floorplan.odb))
 $(eval $(call pnr_stage,TOP,3_macros,flow/lrc_top/macros.tcl,$(TOP_PNR)/2_scan_swap.odb))
 $(eval $(call pnr_stage,TOP,4_pdn,flow/lrc_top/pdn.tcl,$(TOP_PNR)/3_macros.odb))
 $(eval $(call pnr_stage,TOP,5_scan_chains,flow/scan_chains.tcl,$(TOP_PNR)/4_pdn.odb))
-$(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb,$(TOP_PNR)/6_place.v))
+$(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb,$(TOP_PNR)/6_place.v,\
+    $(TOP_ADJUSTMENTS)))
 
 # Pictures, drawn by OpenROAD's viewer from the placed DEF: a full one in the build folder and a
 # small one for the documents.
@@ -107,8 +157,13 @@ $(PART_PNR)/check_faults.txt: $(PART_PNR)/6_place.def scripts/check_floorplan.py
 	mv $@.tmp $@
 	@tail -n 1 $@
 
-.PHONY: flow-part flow-top flow-images
-flow-part: $(PART_PNR)/lrc_part.lib $(PART_PNR)/check_floorplan.txt $(PART_PNR)/6_place.png
+.PHONY: flow-part flow-top flow-images part-cts part-grt part-drt part-final part-views
+part-cts: $(PART_PNR)/7_cts.odb
+part-grt: $(PART_PNR)/8_grt.odb
+part-drt: $(PART_PNR)/9_drt.odb
+part-final: $(PART_PNR)/final.odb $(PART_PNR)/final.gds
+part-views: $(PART_VIEWS)
+flow-part: $(PART_VIEWS) $(PART_PNR)/final.gds $(PART_PNR)/check_floorplan.txt $(PART_PNR)/6_place.png
 flow-top: $(TOP_PNR)/6_place.odb $(TOP_PNR)/check_floorplan.txt $(TOP_PNR)/6_place.png
 flow-images: doc/img/lrc_part_placed.png doc/img/lrc_top_placed.png
 
@@ -118,4 +173,4 @@ FLOW_CI_TARGETS := $(PART_PNR)/6_place.odb $(PART_PNR)/check_floorplan.txt $(PAR
 FLOW_SIGNOFF_TARGETS := flow-part flow-top
 PART_LAST_NETLIST := $(PART_PNR)/6_place.v
 PART_PLACED_DEF := $(PART_PNR)/6_place.def
-PART_LIB := $(PART_PNR)/lrc_part.lib
+PART_LIB := $(PART_PNR)/lrc_part_slow.lib

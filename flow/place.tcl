@@ -51,5 +51,7 @@ write_def $results/6_place.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $results/6_place.v
 
 # Congestion of a trial global route, for the report only; the checkpoint above keeps no routes.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+foreach {layers share} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $share
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/6_place_congestion.rpt

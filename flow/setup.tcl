@@ -15,18 +15,27 @@ if {[info exists ::env(ADDITIONAL_LEFS)]} {
   foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
 }
 
-# Slow corner
-foreach vt {LVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib*] {
-      read_liberty $lib
+# Corners: slow for setup, fast for hold and typical for the views. The macros have a single
+# view, which serves at each corner. ADDITIONAL_LIBS may name a corner's file as NAME_%CORNER%.lib.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set processes {slow SS typical TT fast FF}
+define_corners {*}$corners
+foreach corner $corners {
+  set process [dict get $processes $corner]
+  foreach vt {LVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_2*.lib*] {
+        read_liberty -corner $corner $lib
+      }
     }
   }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-if {[info exists ::env(ADDITIONAL_LIBS)]} {
-  foreach lib $::env(ADDITIONAL_LIBS) { read_liberty $lib }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_32x46.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+  if {[info exists ::env(ADDITIONAL_LIBS)]} {
+    foreach lib $::env(ADDITIONAL_LIBS) {
+      read_liberty -corner $corner [string map [list %CORNER% $corner] $lib]
+    }
+  }
 }
 source $platform/liberty_suppressions.tcl
 
@@ -122,4 +131,29 @@ proc ports_through_registers {pins direction} {
     set pins [get_pins -quiet -of_objects $cells -filter "direction == [expr {$direction eq {out} ? {output} : {input}}]"]
   }
   return {}
+}
+
+# Constraints from the clock tree on. Setup is repaired as sign-off times the functional mode,
+# with scan_en and scan_mode at 0; hold repair lets them free, so that the shift paths get their
+# hold buffers too. The controls are constants in both of sign-off's modes, so their own paths
+# never need hold buffers.
+proc read_constraints {} {
+  set ::scan_free 1
+  read_sdc $::env(SDC_FILE)
+  set controls [get_ports {scan_en scan_mode}]
+  set_false_path -hold -from $controls
+  set_case_analysis 0 $controls
+  return $controls
+}
+
+# Hold repair with the scan controls free. The hold cells are xp cells too, but they pad a path
+# with half as many cells as buffers do, so they are let in for this repair alone; anywhere else
+# the repair and the port buffers would take them for buffers.
+proc repair_hold {controls} {
+  set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  unset_case_analysis $controls
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use $hold_cells
+  set_case_analysis 0 $controls
 }

@@ -53,11 +53,13 @@ set band [expr {$band_area / (0.6 * ($core_right - $core_left))}]
 puts [format "north band: %.0f um2 of registers and buffers, %.1f um tall" $band_area $band]
 
 # SRAM pins sit on the west edge (M4), so the R0 and MY copies of a pair face each other across
-# a channel that takes their hold buffers: about five per input of both macros.
+# a channel that takes their hold buffers: about five per input of both macros. The pair's 300
+# signal wires can leave the channel only northward or southward, on M3 and M5, and at 6 um its
+# ends overflowed the global routes by a track or two, so the channel is 8 um wide.
 set sram [[ord::get_db] findMaster fakeregfile_32x46]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
-set channel 6.0
+set channel 8.0
 set pair_width [expr {2 * $sram_width + $channel}]
 set span [expr {($core_right - $core_left) / 3.0}]
 set row_top [expr {$core_top - $band}]

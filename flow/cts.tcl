@@ -1,0 +1,134 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $results/6_place.odb
+
+set scan_controls [read_constraints]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The platform prices clock wire at 51 ohm/um, nearly three times M5's, on which the tree's
+# trunks run, so the tree is estimated as M5.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# SRAM clock pins leave the clock net while the tree is built. Given to the tree builder, they
+# get a macro tree of their own, clocked far from the registers, and each costs hold buffers.
+# Only pins on the free-running clock can be moved to a leaf of the register tree.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} { continue }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {[llength [[$iterm getNet] getBTerms]] == 0} { error "[$inst getName]/$pin is not on the clock port's net" }
+    lappend sram_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis
+
+# Inverters and clock gates between a clock net and the clock port
+proc clock_path {net} {
+  set inverters 0
+  set gated 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$cell findITerm CLK] getNet]
+      continue
+    }
+    if {[string match INV* $master]} { incr inverters }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} { return {} }
+    set net [$input getNet]
+  }
+  return [list $inverters $gated]
+}
+
+# Leaf nets of the free-running tree: nets at register clock pins with no clock gate and an
+# even number of inverters between them and the clock port
+set leaves {}
+set seen [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $seen $net] || [$net getFirstOutput] eq "NULL"} { continue }
+  dict set seen $net 1
+  set path [clock_path $net]
+  if {$path eq {} || [lindex $path 1] || [lindex $path 0] % 2} { continue }
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} { continue }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  lappend leaves [list $net [expr {$x / $count}] [expr {$y / $count}]]
+}
+if {$leaves eq {}} { error "the clock tree has no free-running leaf net" }
+
+# Each SRAM gets a clock buffer of its own, driven from two levels above the leaf whose registers
+# stand nearest to it, so that it is clocked a little ahead of them and its 50 ps of hold time
+# takes fewer hold buffers. Hung straight on a leaf, its two clock pins (25 fF each) slowed that
+# leaf's registers by up to 70 ps.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach {rclk wclk} $sram_clocks {
+  set sram [$rclk getInst]
+  set box [$rclk getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set trunk $best
+  for {set level 0} {$level < 2 && [llength [$trunk getBTerms]] == 0} {incr level} {
+    set trunk [[[[$trunk getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set name "[string map {. _} [$sram getName]]_clock"
+  set sram_buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set sram_net [odb::dbNet_create $block $name]
+  $sram_net setSigType CLOCK
+  [$sram_buffer findITerm A] connect $trunk
+  [$sram_buffer findITerm Y] connect $sram_net
+  $rclk connect $sram_net
+  $wclk connect $sram_net
+  $sram_buffer setLocation $pin_x $pin_y
+  $sram_buffer setPlacementStatus PLACED
+  puts [format "%s: clock buffer on %s, beside leaf %s %.1f um away" [$sram getName] [$trunk getName] \
+          [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement
+
+# Port budgets now count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+repair_clock_nets
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_hold $scan_controls
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/report.tcl
+stage_report 7_cts
+
+write_db $results/7_cts.odb
+write_def $results/7_cts.def
