@@ -1,0 +1,113 @@
+====
+Runs
+====
+
+Each run that decided something. Slack is in ps, the worst at the slow corner for
+setup and at the fast corner for hold, and TNS is that of setup. Overflow
+counts gcell edges over the global router's capacity less the layer adjustment
+(short of tracks only where said). Area is that of the standard cells, taps and
+buffers included, fill not. The stand-in runs of the top use a netlist with the
+real ports, partitions and macros and rough logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Partition, SRAM clock pins on tree leaves
+     - Clock tree
+     - -15.3
+     - -192.2
+     - -19.3
+     -
+     -
+     - 3,774
+   * - Partition, SRAMs with own clock buffers
+     - Clock tree
+     - 35.0
+     - 0
+     - 6.5
+     -
+     -
+     - 3,801
+   * - Partition, delay cells for hold
+     - Clock tree
+     - 30.4
+     - 0
+     - 10.0
+     -
+     -
+     - 3,599
+   * - Partition, 6 um SRAM channels
+     - Global route
+     - 16.3
+     - 0
+     - 10.2
+     - 23
+     -
+     - 3,619
+   * - Partition, 8 um SRAM channels
+     - Finished, extracted
+     - 30.6
+     - 0
+     - 7.5
+     - 11
+     - 0
+     - 3,584
+   * - Top stand-in, line buffer in the centre third
+     - Placement
+     - -31.0
+     - -90.4
+     -
+     - 4,584
+     -
+     - 2,863
+   * - Top stand-in, line buffer on the third boundary
+     - Placement
+     - -58.7
+     - -177.0
+     -
+     - 2,326
+     -
+     - 2,824
+   * - Top stand-in, the same with the routed partition's views
+     - Placement
+     - -93.6
+     - -153.7
+     -
+     - 2,717
+     -
+     - 2,817
+   * - Top, line buffer in the centre third
+     - Placement; global route stopped, 2,352 edges short of tracks
+     - -99.1
+     - -342.7
+     -
+     - 23,322
+     -
+     - 6,466
+   * - Top, line buffer on the third boundary
+     - Placement
+     - -151.1
+     - -3,025.8
+     -
+     - 1,765
+     -
+     - 6,478
+   * - Top, the same with M6 keeping back 10%
+     - Placement
+     - -151.1
+     - -3,025.8
+     -
+     - 168
+     -
+     - 6,478
+
+The records beside this table explain the partition's first route and the congestion
+in the top's band.
