@@ -1,5 +1,5 @@
 `ifndef LRC_LINES
-`define LRC_LINES 32
+`define LRC_LINES 48
 `endif
 
 // Load return and coalescing unit: four partitions and the line tracking between them.
@@ -362,6 +362,15 @@ module lrc_top #(
     .wb_tag      (wb_tag)
   );
 
+  // partition scan ports
+  // Both ends of the partitions' chains are gated by scan_mode, so that in functional mode no
+  // path runs between the east-edge scan pins and the partitions across the die.
+  wire [63:0] part_scan_in;
+  wire [63:0] part_scan_out;
+
+  assign part_scan_in = scan_in[63:0] & {64{scan_mode}};
+  assign scan_out[63:0] = part_scan_out & {64{scan_mode}};
+
   // partitions
   lrc_part u_part0 (
     .clk           (clk),
@@ -369,8 +378,8 @@ module lrc_top #(
     .cg_enable     (cg_enable),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[15:0]),
-    .scan_out      (scan_out[15:0]),
+    .scan_in       (part_scan_in[15:0]),
+    .scan_out      (part_scan_out[15:0]),
     .ld_addr       (ld_addr[383:0]),
     .ld_size       (ld_size[15:0]),
     .ld_signed     (ld_signed[7:0]),
@@ -404,8 +413,8 @@ module lrc_top #(
     .cg_enable     (cg_enable),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[31:16]),
-    .scan_out      (scan_out[31:16]),
+    .scan_in       (part_scan_in[31:16]),
+    .scan_out      (part_scan_out[31:16]),
     .ld_addr       (ld_addr[767:384]),
     .ld_size       (ld_size[31:16]),
     .ld_signed     (ld_signed[15:8]),
@@ -439,8 +448,8 @@ module lrc_top #(
     .cg_enable     (cg_enable),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[47:32]),
-    .scan_out      (scan_out[47:32]),
+    .scan_in       (part_scan_in[47:32]),
+    .scan_out      (part_scan_out[47:32]),
     .ld_addr       (ld_addr[1151:768]),
     .ld_size       (ld_size[47:32]),
     .ld_signed     (ld_signed[23:16]),
@@ -474,8 +483,8 @@ module lrc_top #(
     .cg_enable     (cg_enable),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[63:48]),
-    .scan_out      (scan_out[63:48]),
+    .scan_in       (part_scan_in[63:48]),
+    .scan_out      (part_scan_out[63:48]),
     .ld_addr       (ld_addr[1535:1152]),
     .ld_size       (ld_size[63:48]),
     .ld_signed     (ld_signed[31:24]),
