@@ -102,10 +102,11 @@ module lrc_top #(
   wire       acc_valid;
   wire       queue_valid;
   wire [7:0] queue_tag;
-  wire       lead_valid;
-  wire       lead_adv;
-  wire [4:0] lead_slot;
-  wire [40:0] lead_line;
+  wire         lead_valid;
+  wire         lead_adv;
+  wire [4:0]   lead_slot;
+  wire [40:0]  lead_line;
+  wire [163:0] part_lead_line;
 
   lrc_accept u_accept (
     .clk         (clk),
@@ -151,28 +152,29 @@ module lrc_top #(
   wire [4:0]   close_load;
 
   lrc_leader_select u_leader_select (
-    .clk          (clk),
-    .rst_n        (top_rst_n),
-    .cg_enable    (cg_enable),
-    .scan_mode    (scan_mode),
-    .cand_valid   (cand_valid),
-    .cand_line    (cand_line),
-    .qcand_valid  (qcand_valid),
-    .qcand_line   (qcand_line),
-    .queue_valid  (queue_valid),
-    .slot_valid   (slot_valid),
-    .slot_free    (slot_free),
-    .entries_used (entries_used),
-    .windows_used (windows_used),
-    .cap          (cap),
-    .lead_valid   (lead_valid),
-    .lead_adv     (lead_adv),
-    .lead_slot    (lead_slot),
-    .lead_line    (lead_line),
-    .lead_load    (lead_load),
-    .close_valid  (close_valid),
-    .close_load   (close_load),
-    .slot_take    (slot_take)
+    .clk            (clk),
+    .rst_n          (top_rst_n),
+    .cg_enable      (cg_enable),
+    .scan_mode      (scan_mode),
+    .cand_valid     (cand_valid),
+    .cand_line      (cand_line),
+    .qcand_valid    (qcand_valid),
+    .qcand_line     (qcand_line),
+    .queue_valid    (queue_valid),
+    .slot_valid     (slot_valid),
+    .slot_free      (slot_free),
+    .entries_used   (entries_used),
+    .windows_used   (windows_used),
+    .cap            (cap),
+    .lead_valid     (lead_valid),
+    .lead_adv       (lead_adv),
+    .lead_slot      (lead_slot),
+    .lead_line      (lead_line),
+    .part_lead_line (part_lead_line),
+    .lead_load      (lead_load),
+    .close_valid    (close_valid),
+    .close_load     (close_load),
+    .slot_take      (slot_take)
   );
 
   // line tracking
@@ -202,10 +204,15 @@ module lrc_top #(
   wire [127:0] unsent;
   wire [63:0]  window_complete;
   wire [63:0]  row_empty;
-  wire [63:0]  row_setting;
+  wire         setting_valid;
+  wire [5:0]   setting_slot0;
+  wire         setting_use0;
+  wire [5:0]   setting_slot1;
+  wire         setting_use1;
   wire         arrival_ready;
   wire [1:0]   write_sectors;
   wire [5:0]   write_slot;
+  wire [63:0]  write_onehot;
   wire [41*LINES-1:0] entry_lines;
   wire [447:0] slot_windows;
 
@@ -241,7 +248,11 @@ module lrc_top #(
     .unsent_slot1     (unsent_slot1),
     .unsent_set1      (unsent_set1),
     .unsent           (unsent),
-    .row_setting      (row_setting),
+    .setting_valid    (setting_valid),
+    .setting_slot0    (setting_slot0),
+    .setting_use0     (setting_use0),
+    .setting_slot1    (setting_slot1),
+    .setting_use1     (setting_use1),
     .task_valid       (task_valid),
     .task_slot        (task_slot),
     .task_entry       (task_entry),
@@ -257,7 +268,8 @@ module lrc_top #(
     .sret_tag         (sret_tag),
     .sret_sectors     (sret_sectors),
     .write_sectors    (write_sectors),
-    .write_slot       (write_slot)
+    .write_slot       (write_slot),
+    .return_onehot    (write_onehot)
   );
 
   // sector requests
@@ -281,7 +293,7 @@ module lrc_top #(
   );
 
   // scoreboard and merge sequencer
-  wire [5:0]   row_select;
+  wire [63:0]  row_select;
   wire [31:0]  row_loads;
   wire [31:0]  load_idle;
 
@@ -302,7 +314,6 @@ module lrc_top #(
     .row_select  (row_select),
     .row_loads   (row_loads),
     .row_empty   (row_empty),
-    .row_setting (row_setting),
     .load_idle   (load_idle)
   );
 
@@ -311,9 +322,14 @@ module lrc_top #(
     .rst_n           (top_rst_n),
     .window_complete (window_complete),
     .row_empty       (row_empty),
-    .row_setting     (row_setting),
+    .setting_valid   (setting_valid),
+    .setting_slot0   (setting_slot0),
+    .setting_use0    (setting_use0),
+    .setting_slot1   (setting_slot1),
+    .setting_use1    (setting_use1),
     .arrival_ready   (arrival_ready),
     .write_slot      (write_slot),
+    .write_onehot    (write_onehot),
     .slot_windows    (slot_windows),
     .row_select      (row_select),
     .row_loads       (row_loads),
@@ -390,7 +406,7 @@ module lrc_top #(
     .lead_valid    (lead_valid),
     .lead_adv      (lead_adv),
     .lead_slot     (lead_slot),
-    .lead_line     (lead_line),
+    .lead_line     (part_lead_line[40:0]),
     .cand_valid    (cand_valid[0]),
     .cand_line     (cand_line[40:0]),
     .qcand_valid   (qcand_valid[0]),
@@ -425,7 +441,7 @@ module lrc_top #(
     .lead_valid    (lead_valid),
     .lead_adv      (lead_adv),
     .lead_slot     (lead_slot),
-    .lead_line     (lead_line),
+    .lead_line     (part_lead_line[81:41]),
     .cand_valid    (cand_valid[1]),
     .cand_line     (cand_line[81:41]),
     .qcand_valid   (qcand_valid[1]),
@@ -460,7 +476,7 @@ module lrc_top #(
     .lead_valid    (lead_valid),
     .lead_adv      (lead_adv),
     .lead_slot     (lead_slot),
-    .lead_line     (lead_line),
+    .lead_line     (part_lead_line[122:82]),
     .cand_valid    (cand_valid[2]),
     .cand_line     (cand_line[122:82]),
     .qcand_valid   (qcand_valid[2]),
@@ -495,7 +511,7 @@ module lrc_top #(
     .lead_valid    (lead_valid),
     .lead_adv      (lead_adv),
     .lead_slot     (lead_slot),
-    .lead_line     (lead_line),
+    .lead_line     (part_lead_line[163:123]),
     .cand_valid    (cand_valid[3]),
     .cand_line     (cand_line[163:123]),
     .qcand_valid   (qcand_valid[3]),

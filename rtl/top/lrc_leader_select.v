@@ -22,6 +22,7 @@ module lrc_leader_select (
   output reg          lead_adv,
   output reg  [4:0]   lead_slot,
   output reg  [40:0]  lead_line,
+  output reg  [163:0] part_lead_line,
   output reg  [4:0]   lead_load,
   output reg          close_valid,
   output reg  [4:0]   close_load,
@@ -88,7 +89,9 @@ module lrc_leader_select (
   end
 
   // The line is loaded only in decision cycles, so it still holds the leader in the
-  // cycle after the broadcast, when a miss writes it into the line table.
+  // cycle after the broadcast, when a miss writes it into the line table. Each partition
+  // gets its own copy of the register, which can then stand near that partition's pins,
+  // and the CAM keeps the first.
   wire line_clk;
 
   lrc_clock_gate u_line_gate (
@@ -101,6 +104,7 @@ module lrc_leader_select (
   always @(posedge line_clk) begin
     if (decide) begin
       lead_line <= line_pick;
+      part_lead_line <= {4{line_pick}};
     end
   end
 

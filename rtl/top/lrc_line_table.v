@@ -37,7 +37,11 @@ module lrc_line_table #(
   output wire [5:0]          unsent_slot1,
   output wire [1:0]          unsent_set1,
   input  wire [127:0]        unsent,
-  input  wire [63:0]         row_setting,
+  output reg                 setting_valid,
+  output reg  [5:0]          setting_slot0,
+  output reg                 setting_use0,
+  output reg  [5:0]          setting_slot1,
+  output reg                 setting_use1,
   input  wire                task_valid,
   input  wire [5:0]          task_slot,
   input  wire [5:0]          task_entry,
@@ -53,7 +57,8 @@ module lrc_line_table #(
   input  wire [5:0]          sret_tag,
   input  wire [1:0]          sret_sectors,
   output wire [1:0]          write_sectors,
-  output wire [5:0]          write_slot
+  output wire [5:0]          write_slot,
+  output wire [63:0]         return_onehot
 );
 
   reg rst_q;
@@ -187,27 +192,51 @@ module lrc_line_table #(
     two_needs <= one_needs;
   end
 
-  // release, in the cycle after the slot's last task was sent, unless a leader has added
-  // a load to its row since
-  reg  [63:0] release_onehot;
-  reg  [5:0]  release_entry_q;
-  reg         release_window;
-
+  // Rows that the scoreboard sets at the end of this cycle. We keep our own copy of its set
+  // registers and compare slot numbers, so that the release does not wait for a 64-bit row
+  // decode from the scoreboard.
   always @(posedge clk) begin
     if (!rst_q) begin
-      release_onehot <= 64'd0;
+      setting_valid <= 1'b0;
     end else begin
-      release_onehot <= ({63'd0, task_valid & task_last} << task_slot) & ~row_setting;
+      setting_valid <= row_set_valid;
     end
   end
 
   always @(posedge clk) begin
+    setting_slot0 <= row_set_slot0;
+    setting_use0 <= row_set_use0;
+    setting_slot1 <= row_set_slot1;
+    setting_use1 <= row_set_use1;
+  end
+
+  // Release, in the cycle after the slot's last task was sent, unless a leader adds a load
+  // to its row in the task's cycle or in the next. Both sets are known in the task's cycle
+  // (the registered one and the one stage 2 makes now), so the release is decided there and
+  // starts from a flop.
+  reg        window_release;
+  reg  [5:0] release_slot;
+  reg  [5:0] release_entry_q;
+  reg        release_window;
+
+  wire task_setting = setting_valid & ((setting_use0 & (setting_slot0 == task_slot)) | (setting_use1 & (setting_slot1 == task_slot)));
+  wire task_set_now = row_set_valid & ((row_set_use0 & (row_set_slot0 == task_slot)) | (row_set_use1 & (row_set_slot1 == task_slot)));
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      window_release <= 1'b0;
+    end else begin
+      window_release <= task_valid & task_last & ~task_setting & ~task_set_now;
+    end
+  end
+
+  always @(posedge clk) begin
+    release_slot <= task_slot;
     release_entry_q <= task_entry;
     release_window <= task_window;
   end
 
-  wire [63:0] drop = release_onehot & ~row_setting;
-  wire        window_release = |drop;
+  wire [63:0] drop = {63'd0, window_release} << release_slot;
 
   // stage 2: the slots that hold the entry's windows, after this cycle's release
   wire [63:0] holds0;
@@ -287,28 +316,51 @@ module lrc_line_table #(
     slot_pick1 <= free_high;
   end
 
-  // return registers at the pins
+  // Return registers at the pins. The tag is also kept predecoded, its upper half gated by
+  // the valid, so that the next cycle reads the slot's state and the merge sequencer's row
+  // behind a single AND. Sixteen wires leave the port fence, where a one-hot would take 64.
   reg       return_valid;
   reg [5:0] return_slot;
   reg [1:0] return_sectors;
+  reg [7:0] return_upper;
+  reg [7:0] return_lower;
 
   always @(posedge clk) begin
     if (!rst_q) begin
       return_valid <= 1'b0;
       return_slot <= 6'd0;
       return_sectors <= 2'd0;
+      return_upper <= 8'd0;
+      return_lower <= 8'd0;
     end else begin
       return_valid <= sret_valid;
       return_slot <= sret_tag;
       return_sectors <= sret_sectors;
+      return_upper <= {7'd0, sret_valid} << sret_tag[5:3];
+      return_lower <= 8'd1 << sret_tag[2:0];
     end
   end
 
+  generate
+    for (g = 0; g < 64; g = g + 1) begin : g_return
+      assign return_onehot[g] = return_upper[g/8] & return_lower[g%8];
+    end
+  endgenerate
+
   // A return writes only sectors that are outstanding, others are dropped.
   wire [127:0] outstanding = requested & ~arrived & ~unsent;
-  wire [63:0]  return_onehot = {63'd0, return_valid} << return_slot;
-  wire [1:0]   return_outstanding = outstanding[2*return_slot +: 2];
-  wire [1:0]   return_missing = requested[2*return_slot +: 2] & ~arrived[2*return_slot +: 2];
+  reg  [1:0]   return_outstanding;
+  reg  [1:0]   return_missing;
+
+  always @(*) begin
+    return_outstanding = 2'd0;
+    return_missing = 2'd0;
+    for (s = 0; s < 64; s = s + 1) begin
+      return_outstanding = return_outstanding | ({2{return_onehot[s]}} & outstanding[2*s +: 2]);
+      return_missing = return_missing | ({2{return_onehot[s]}} & requested[2*s +: 2] & ~arrived[2*s +: 2]);
+    end
+  end
+
   wire [1:0]   accepted = {2{return_valid}} & return_sectors & return_outstanding;
 
   assign write_sectors = accepted;
@@ -331,9 +383,14 @@ module lrc_line_table #(
   wire [LINES-1:0] held0_next = (entry_held0 & ~(release_entry_onehot & {LINES{window_release & ~release_window}})) | (two_entry_onehot & {LINES{new0}});
   wire [LINES-1:0] held1_next = (entry_held1 & ~(release_entry_onehot & {LINES{window_release & release_window}})) | (two_entry_onehot & {LINES{new1}});
 
-  // The entry goes with its last window unless stage 1 holds it. A leader compared in this
-  // cycle finds the entry gone in its stage 1 and takes it again (one_revalid).
-  assign entry_release = window_release & ~|(release_entry_onehot & (held0_next | held1_next | (hit & {LINES{one_valid}})));
+  // The entry goes with its last window unless its other window stays held, stage 2 takes
+  // a window of it in this cycle, or stage 1 holds it. A leader compared in this cycle finds
+  // the entry gone in its stage 1 and takes it again (one_revalid).
+  wire other_held = |(release_entry_onehot & (release_window ? entry_held0 : entry_held1));
+  wire two_takes = two_valid & (two_entry == release_entry_q) & (new0 | new1);
+  wire one_holds = one_valid & |(release_entry_onehot & hit);
+
+  assign entry_release = window_release & ~other_held & ~two_takes & ~one_holds;
   assign release_entry = release_entry_q;
 
   always @(posedge clk) begin
@@ -385,13 +442,21 @@ module lrc_line_table #(
   endgenerate
 
   // resource counts
+  // The sums are formed from early terms and picked by the late ones (entry release, new
+  // windows).
+  wire [5:0] entries_kept = entries_used + {5'd0, two_alloc};
+  wire [5:0] entries_freed = entries_kept - 6'd1;
+  wire [6:0] windows_none = windows_used - {6'd0, window_release};
+  wire [6:0] windows_one = windows_none + 7'd1;
+  wire [6:0] windows_two = windows_none + 7'd2;
+
   always @(posedge clk) begin
     if (!rst_q) begin
       entries_used <= 6'd0;
       windows_used <= 7'd0;
     end else begin
-      entries_used <= entries_used + {5'd0, two_alloc} - {5'd0, entry_release};
-      windows_used <= windows_used + {6'd0, new0} + {6'd0, new1} - {6'd0, window_release};
+      entries_used <= entry_release ? entries_freed : entries_kept;
+      windows_used <= (new0 & new1) ? windows_two : ((new0 | new1) ? windows_one : windows_none);
     end
   end
 

@@ -1,7 +1,9 @@
 // Sector requests: unsent sectors as a bit per window slot and sector.
 // While a credit is left, one slot with unsent sectors is picked round robin each cycle
-// and all of its unsent sectors go out as one request, with the line looked up over the
-// two following cycles. Nothing is queued, so withheld credits can never overflow anything.
+// and all of its unsent sectors go out as one request. The slot's window is looked up with
+// the pick and its line in the next cycle, so the line has a cycle of its own to reach the
+// request registers at the sector ports. Nothing is queued, so withheld credits can never
+// overflow anything.
 module lrc_requests #(
   parameter LINES = 32
 ) (
@@ -54,22 +56,24 @@ module lrc_requests #(
   endgenerate
 
   wire [63:0] above = waiting & ~({64{1'b1}} >> (6'd63 - pointer));
-  reg  [5:0]  above_low;
-  reg  [5:0]  waiting_low;
-  integer     s;
+  wire [5:0]  above_low;
+  wire [5:0]  waiting_low;
 
-  always @(*) begin
-    above_low = 6'd0;
-    waiting_low = 6'd0;
-    for (s = 63; s >= 0; s = s - 1) begin
-      if (above[s]) begin
-        above_low = s[5:0];
-      end
-      if (waiting[s]) begin
-        waiting_low = s[5:0];
-      end
-    end
-  end
+  lrc_lowest #(
+    .GROUPS (8)
+  ) u_lowest_above (
+    .bits  (above),
+    .first (),
+    .index (above_low)
+  );
+
+  lrc_lowest #(
+    .GROUPS (8)
+  ) u_lowest_waiting (
+    .bits  (waiting),
+    .first (),
+    .index (waiting_low)
+  );
 
   wire [5:0] chosen = (|above) ? above_low : waiting_low;
 
@@ -92,6 +96,7 @@ module lrc_requests #(
   reg       picked_valid;
   reg [5:0] picked_slot;
   reg [1:0] picked_sectors;
+  reg [6:0] picked_window;
 
   always @(posedge clk) begin
     if (!rst_q) begin
@@ -109,11 +114,27 @@ module lrc_requests #(
     end
   end
 
-  // window lookup, then the line and the request registers
-  reg       lookup_valid;
-  reg [5:0] lookup_slot;
-  reg [1:0] lookup_sectors;
-  reg [6:0] lookup_window;
+  // A slot with unsent sectors keeps its window until they have been sent and returned, so
+  // the window read with the pick is still the slot's one a cycle later.
+  always @(posedge clk) begin
+    picked_window <= slot_windows[7*chosen +: 7];
+  end
+
+  // line lookup
+  reg [40:0] line;
+  integer    e;
+
+  always @(*) begin
+    line = 41'd0;
+    for (e = 0; e < LINES; e = e + 1) begin
+      line = line | ({41{picked_window[6:1] == e[5:0]}} & entry_lines[41*e +: 41]);
+    end
+  end
+
+  reg        lookup_valid;
+  reg [5:0]  lookup_slot;
+  reg [1:0]  lookup_sectors;
+  reg [41:0] lookup_addr;
 
   always @(posedge clk) begin
     if (!rst_q) begin
@@ -126,21 +147,10 @@ module lrc_requests #(
   always @(posedge clk) begin
     lookup_slot <= picked_slot;
     lookup_sectors <= picked_sectors;
-    lookup_window <= slot_windows[7*picked_slot +: 7];
+    lookup_addr <= {line, picked_window[0]};
   end
 
-  reg [40:0] line;
-  integer    e;
-
-  always @(*) begin
-    line = 41'd0;
-    for (e = 0; e < LINES; e = e + 1) begin
-      if (lookup_window[6:1] == e[5:0]) begin
-        line = entry_lines[41*e +: 41];
-      end
-    end
-  end
-
+  // request registers
   always @(posedge clk) begin
     if (!rst_q) begin
       sreq_valid <= 1'b0;
@@ -149,7 +159,7 @@ module lrc_requests #(
       sreq_tag <= 6'd0;
     end else if (lookup_valid) begin
       sreq_valid <= 1'b1;
-      sreq_addr <= {line, lookup_window[0]};
+      sreq_addr <= lookup_addr;
       sreq_sectors <= lookup_sectors;
       sreq_tag <= lookup_slot;
     end else begin

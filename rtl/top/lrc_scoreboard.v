@@ -16,10 +16,9 @@ module lrc_scoreboard (
   input  wire        clear_valid,
   input  wire [5:0]  clear_slot,
   input  wire [4:0]  clear_load,
-  input  wire [5:0]  row_select,
+  input  wire [63:0] row_select,
   output wire [31:0] row_loads,
   output wire [63:0] row_empty,
-  output wire [63:0] row_setting,
   output reg  [31:0] load_idle
 );
 
@@ -58,8 +57,6 @@ module lrc_scoreboard (
   wire [31:0] set_column = {31'd0, 1'b1} << set_load_q;
   wire [31:0] clear_column = {31'd0, 1'b1} << clear_load;
 
-  assign row_setting = set_row;
-
   // rows, each behind its own clock gate
   wire [31:0] rows [0:63];
   wire [63:0] column_bits [0:31];
@@ -95,7 +92,18 @@ module lrc_scoreboard (
     end
   endgenerate
 
-  assign row_loads = rows[row_select];
+  // row read, one-hot select
+  reg [31:0] selected;
+  integer    s;
+
+  always @(*) begin
+    selected = 32'd0;
+    for (s = 0; s < 64; s = s + 1) begin
+      selected = selected | ({32{row_select[s]}} & rows[s]);
+    end
+  end
+
+  assign row_loads = selected;
 
   // idle loads
   integer c;
