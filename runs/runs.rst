@@ -108,6 +108,30 @@ real ports, partitions and macros and rough logic.
      - 168
      -
      - 6,478
+   * - Top at 48 lines
+     - Placement; global route stopped, 1 edge short of tracks
+     - -62.4
+     - -1,050.9
+     -
+     - 10,652
+     -
+     - 7,094
+   * - Top at 48 lines, tracking RTL retimed
+     - Placement; global route stopped, 218 edges short of tracks
+     - 11.2
+     - 0
+     -
+     - 9,144
+     -
+     - 6,975
+   * - Top at 48 lines, retimed, shorter fence, east pairs 12 um off, anchors
+     - Placement
+     - 18.2
+     - 0
+     -
+     - 45
+     -
+     - 6,916
 
 The records beside this table explain the partition's first route and the congestion
 in the top's band.
