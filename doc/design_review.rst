@@ -6,15 +6,21 @@ The plan was reviewed before any design work against the statement of work
 alone, by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding below came with a failing
-case, and the plan was changed for every one of them. The specification
-describes the design as fixed.
+case, and the plan was changed for every one of them. A later change of the
+architecture is recorded in the same way, and finding 11 is one. The
+specification describes the design as fixed.
 
-Each finding is covered by a bench run (named by its ``+test`` argument) or by
-a layout run. None of these has run yet, so every one is marked planned.
+Each finding is covered by bench runs, named by their ``+test`` argument and
+described in the specification, section Verification, or by a layout run. The
+bench is built at 48 lines unless a row says otherwise. Every bench run passed
+at both levels in sign-off's bench check. The extra benches at 24 and 32 lines
+passed in the simulator and as the reference runs of sign-off's mutation check,
+but have not yet run in its bench check. Of the layout runs, the floorplan check
+and the top's trial global route exist, and the rest are not yet run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 10 28 20 8
+   :widths: 4 28 10 26 20 12
 
    * - No.
      - Failing case
@@ -33,9 +39,10 @@ a layout run. None of these has run yet, so every one is marked planned.
        when the warp takes the slot, and a pending bit per lane and window set
        by the metadata write and cleared by the merging task. Tasks write only
        pending lanes, and writeback zeroes inactive lanes.
-     - ``+test=review_lines24`` (128-byte stride over 32 lanes at 24 lines),
-       ``+test=review_slot_reuse``
-     - planned
+     - ``stride`` (caps of 1 and 2 reuse entries within one load at any
+       ``LINES``, then slots with other lane masks), ``stride`` at 24 lines,
+       ``mixed``
+     - passed
    * - 2
      - Load A needs both windows of line X. Window 0 returns, A merges it and
        its slot is released while window 1 is still out. Load B then hits X
@@ -44,8 +51,8 @@ a layout run. None of these has run yet, so every one is marked planned.
      - serious, hang
      - Releasing a window slot clears the window's requested and arrived
        state, so a later hit requests it again.
-     - ``+test=review_released_window``
-     - planned
+     - ``release``, ``hits``
+     - passed
    * - 3
      - One free entry and two free slots. Leader N is broadcast and allocates a
        cycle later, while leader N+1 is picked on the old counts, and its lanes
@@ -56,31 +63,29 @@ a layout run. None of these has run yet, so every one is marked planned.
      - Entry, slots and cap are reserved at the pick, counting the leader
        still in tracking. Unsent requests are a bit per slot and sector,
        picked round robin, which cannot overflow.
-     - ``+test=review_full`` (entries and slots nearly full),
-       ``+test=review_credits`` (credits withheld for 50 cycles under a miss
-       stream), the tracking models in the section Line tracking protocol of
-       the specification
-     - planned
+     - ``full``, ``credits``, the tracking models in the section Line tracking
+       protocol of the specification
+     - passed, models without error
    * - 4
      - At 48 lines, entry and window need 7 bits, but ``sreq_tag`` and
        ``sret_tag`` have 6.
      - serious, wrong data in the accepted range
      - The tag is the line buffer's window slot, 6 bits at any ``LINES``, with
        a table from slot to entry and window.
-     - ``+test=review_lines24`` and ``+test=lines48`` (bench built at 48
-       lines), both with returns in random order
-     - planned
+     - every run at 48 lines, ``full`` (hits on windows in the upper half of
+       the slots) and ``mixed`` (returns in random order), extra benches at 24
+       and 32 lines
+     - passed
    * - 5
      - A load slot held from accept to writeback, about the latency plus 22 to
        26 cycles, runs out near 40 cycles of latency at one load per two
        cycles, before the line entries do.
      - serious, throughput
      - A warp takes its slot when it becomes the current warp and frees it at
-       the assembly read, so full rate holds to about 45 cycles.
-     - ``+test=workload`` at 40 cycles (cycles per load held to 2.0 by the
-       locked goal), ``+test=review_latency48`` (reports the rate that the slot
-       bound gives)
-     - planned
+       the assembly read.
+     - ``workload`` at 40 cycles (cycles per load held to 2.0 by the locked
+       goal), ``latency48`` at 48 cycles
+     - passed
    * - 6
      - A ring write that changes the cap from 16 to 15 lands in the core's first
        cycle after reset, the unsynchronized capture at reset end takes 0, and
@@ -91,22 +96,21 @@ a layout run. None of these has run yet, so every one is marked planned.
        ring stop flips the toggle after each write, after its own reset and on
        a resend request at the end of a core reset. ``ld_ready`` stays low
        until the first capture, and the cap is clamped to 1 to ``LINES``.
-     - ``+test=resets`` (each reset alone in mid-traffic, and an access in the
-       first cycle after each), ``+test=ring`` (a write in the first core cycle
-       after reset, caps of 0 and above ``LINES``), the crossing check of
-       sign-off
-     - planned
+     - ``core_reset``, ``ring_reset``, ``first_write``, ``settings``, the
+       crossing check of sign-off
+     - bench runs passed, crossing check not yet run
    * - 7
      - Sign-off wants a buffer at each switching port. With revision A's 573
        sector port buffers beside the centre-third pins, revision B must move
-       them all, against a limit of about 570 cells (3% of the top).
+       them all, against a limit of about 570 cells (3% of the top as
+       planned).
      - serious, revision B misses its limit
      - The sector port buffers and registers are placed and fixed at the
        boundary of the west and centre thirds in revision A, so B only
        reroutes.
      - the trial pin move on revision A's placed top, with cells added and
        moved counted by the frozen check
-     - planned
+     - not yet run
    * - 8
      - The eight 64x64 macros draw 12.8 mW in about 110 x 55 um, about
        2.1 W/mm2. Point-fed bumps give an estimated 3.6% of drop and pad-fed
@@ -118,7 +122,7 @@ a layout run. None of these has run yet, so every one is marked planned.
        line buffer.
      - sign-off ir at both levels, with the feed points stated in each
        configuration
-     - planned
+     - not yet run
    * - 9
      - The 512-bit window bus can only run east and west on M6 (M7 is
        vertical), taking a band of about 55 um of M6 over the partitions, where
@@ -128,14 +132,27 @@ a layout run. None of these has run yet, so every one is marked planned.
      - M6 supply straps are interleaved through the bus, part of the bus runs
        in the top band on M4 and M6, and a partition's own IR run is fed at
        the top's M6 crossings.
-     - the top global-route congestion map, sign-off ir of the partition with
-       those feed points
-     - planned
+     - the top's global-route congestion map, sign-off ir of the partition
+       with those feed points
+     - congestion map at placement only, ir not yet run
    * - 10
      - A partition of 75 x 105 um also holds its nine SRAMs, so at about
        3,700 um2 of cells its utilization is 54 to 59%, not 48%.
      - moderate, floorplan size
      - Utilization is counted over the core less the macros, and the
-       partition grows to about 75 x 118 um and the die to about 180 um tall.
+       partition grows to 70.4 x 123.1 um and the die to 184.7 um tall.
      - the floorplan check in CI, reporting utilization by that count
-     - planned
+     - passes on the placed partition
+   * - 11
+     - The line buffer pairs stand above the sector pins in the centre third.
+       The return data runs west from its pins to the fenced sector registers
+       and back east to the macros, so the band east of the fence carries it
+       twice. A trial global route overflowed on 4,584 gcell edges with a
+       stand-in netlist and did not finish with the real one.
+     - serious, routing
+     - The four pairs are centred on the boundary of the west and centre
+       thirds, two on each side of the fence, and the top's M6 keeps back 10%
+       of its tracks instead of 25%.
+     - the top's global-route congestion report
+     - at placement only: 1,765 edges over after the move, 168 with M6 at
+       10%, 45 at 48 lines

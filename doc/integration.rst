@@ -3,7 +3,7 @@ Load return and coalescing unit: integration notes
 =========================================================
 
 The unit is delivered as one hardened block, ``lrc_top`` with its four
-partitions inside, of about 330 x 180 um, in two revisions that differ only in
+partitions inside, of 302.8 x 184.7 um, in two revisions that differ only in
 where the sector request and return pins sit. These notes cover what the shader
 core top needs to place, connect and time it. The ports and their protocols are
 specified in the interface specification.
@@ -79,10 +79,10 @@ down the chain (counting from 1), send hop count n-1.
      - ``0x2003``, both enabled
    * - in-flight line cap
      - 1
-     - 0xFF, read as 32
+     - 0xFF, read as 48
      - ``0x2110``, cap 16
 
-The ring carries writes only. A cap outside 1 to 32 is clamped. A ring reset
+The ring carries writes only. A cap outside 1 to 48 is clamped. A ring reset
 restores the reset values, so any other settings must be written again after
 it. The full word format and register map are in the interface specification,
 section Ring.
@@ -103,10 +103,11 @@ Sector request and credits.
 Port timing
 ===========
 
-The budgets are the external part of the period, as input and output delays
-on the unit's ports. Each port is driven by a ``BUFx4`` cell of the kit's LVT
-library and loaded with 5 fF. Minimum delays are 0. The setup uncertainty is
-28 ps and the hold uncertainty 8 ps.
+The budgets below are those of the functional mode. They are the external part
+of the period, as input and output delays on the unit's ports, counted from the
+mean clock arrival at the unit's registers. Each port is driven by a ``BUFx4``
+cell of the kit's LVT library and loaded with 5 fF. Minimum delays are 0. The
+setup uncertainty is 28 ps and the hold uncertainty 8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -136,14 +137,18 @@ library and loaded with 5 fF. Minimum delays are 0. The setup uncertainty is
      - both
      - 4 ns
      - 4 ns
-   * - ``scan_*`` in the shift mode
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - both
-     - 4 ns
-     - 4 ns
+     - 422 ps, 4 ns on chain 87
+     - 422 ps, 4 ns on chain 87
    * - ``rst_n``, ``ring_rst_n``
      - input
      - asynchronous
      - asynchronous
+
+In the shift mode both clocks run at 10 ns, and every port has 4 ns against the
+clock of its domain. The paths from ``rst_n`` and ``ring_rst_n`` to their
+synchronizers are bounded by one core period.
 
 Pin placement
 =============

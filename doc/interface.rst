@@ -17,8 +17,8 @@ Payload outputs (``wb_tag``, ``wb_data``, ``wb_fault``, ``sreq_addr``,
 which their valid is 0.
 
 The design parameter ``LINES`` is the number of in-flight line entries. It is
-32 in the delivered design, and the testbench also builds the unit at 24 and
-48. No port width depends on it.
+48 in the delivered design, and the testbench also builds the unit at 24 and
+32. No port width depends on it.
 
 Ports
 =====
@@ -191,7 +191,7 @@ Ports
      - out
      - 88
      - clk, ring_clk
-     - scan chain outputs
+     - scan chain outputs, bits 63:0 at 0 in functional mode
 
 The setup and hold budgets of these ports are given in the integration notes,
 section Port timing.
@@ -274,9 +274,10 @@ back-pressure, because the register file reserves the slot. At most one load is
 written back in a cycle.
 
 Without contention, ``wb_valid`` of a load is at the pins 9 cycles after the
-cycle in which the last sector that it needs is at the ``sret_*`` pins. The
-bound is 12 cycles. With other loads merging or retiring at the same time the
-writeback can come later.
+cycle in which the last sector of the windows that it needs is at the
+``sret_*`` pins. That is the last sector requested on those windows, which can
+be one that only another load needs. The bound is 12 cycles. With other loads
+merging or retiring at the same time the writeback can come later.
 
 A load whose lanes are all inactive or faulted needs no sector and is written
 back through the same path, with all lanes' data at 0.
@@ -289,11 +290,12 @@ address bits 47:6, so its bit 0 is the window bit and bits 41:1 are the line.
 ``sreq_sectors`` is not 0. ``sreq_tag`` is the window slot that the return
 must name.
 
-The unit keeps a credit count. It is 0 after a core reset, counts up in each
+The unit keeps a credit count. It is 0 after a core reset, counts up for each
 cycle in which ``sreq_credit`` is 1 and down by one for each request. A credit
-taken at the end of cycle t can be spent by a request in cycle t+1 at the
-earliest. The number of requests up to cycle t therefore does not exceed the
-credits received up to cycle t-1. The unit makes at most one request a cycle.
+at the pins in cycle t can be spent by a request at the pins in cycle t+5 at
+the earliest. The number of requests up to cycle t therefore does not exceed
+the credits received up to cycle t-5. The unit makes at most one request a
+cycle.
 
 The memory side must never hold more than 64 credits granted and not yet
 spent by the unit. The unit does not check this, and its behaviour after such a
@@ -475,8 +477,10 @@ the unit. Where an order is free, the testbench must accept either.
    * - Two loads on one line
      - The second load hits the line entry of the first and requests only the
        sectors that are not yet requested. Both loads receive the data, and
-       their writebacks come in either order. If the window was already
-       released when the second load looked it up, it is requested again.
+       their writebacks come in either order. A load waits for every sector
+       requested on its windows, including one that only the other load
+       needs. If the window was already released when the second load looked
+       it up, it is requested again.
    * - A hit in the cycle a window arrives
      - The hit sees the arrival. The window is not requested again, and the
        hitting load merges it once its metadata is written.
@@ -517,6 +521,8 @@ Scan
 
 The scan ports are used only in the shift mode, with ``scan_en`` and
 ``scan_mode`` at 1 and both clocks at 10 ns. In functional mode both must be 0
-and ``scan_in`` is ignored. Chain ``16*k+c`` (c from 0 to 15) runs through
-partition k, chains 64 to 86 through the top's ``clk`` registers and chain 87
-through its ``ring_clk`` registers. No chain holds more than 400 flops.
+and ``scan_in`` is ignored. ``scan_out[63:0]`` then reads 0, and bits 64 to 87
+carry the last register of each of the top's own chains. Chain ``16*k+c`` (c
+from 0 to 15) runs through partition k, chains 64 to 86 through the top's
+``clk`` registers and chain 87 through its ``ring_clk`` registers. No chain
+holds more than 400 flops.

@@ -13,6 +13,8 @@ and ``make model`` runs them with ``model/murphi/run_models.sh`` (not in CI).
 Tracking state
 --------------
 
+The models keep the following state.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -212,28 +214,103 @@ three-slot run of the message model stands in for LINES above 32, where leaders 
 slots. Two loads of two lanes do not reach the 24-line stride case of the design review
 directly, but at cap 1 the same entry reuse by one load happens.
 
+The RTL against the models
+--------------------------
+
+The RTL keeps the models' decisions, but its scoreboard is coarser and several
+steps come later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Step
+     - Models
+     - RTL
+   * - Scoreboard
+     - per load slot, entry and window, the sectors that the load needs
+     - per window slot and load slot, one bit
+   * - Task ready
+     - when every sector that the load needs in the window has arrived
+     - when every sector requested on the window's slot has arrived
+   * - Lookup, allocation, requests
+     - all in t+1
+     - CAM compare in t, entry in t+1, slots and unsent sectors in t+2,
+       scoreboard at the end of t+3
+   * - Arrival in the hit's cycle
+     - bypass into the hit's view of the window
+     - no bypass needed, because tasks are made from the window's state in
+       every cycle and never at the hit
+   * - Earliest task from a hit
+     - selected in t+2, sent in t+3
+     - sent in t+5 through a return that completes the window, in t+7 when
+       the window has already arrived
+   * - Task selection
+     - any ready task, one a cycle
+     - one complete row at a time, lowest load first, the next row round robin
+       a cycle ahead
+   * - Release
+     - in the cycle of the last task
+     - in the cycle after the last task, unless a leader adds a load to the row
+       in the task's cycle or the one before
+   * - Slot allocation
+     - lowest free slot, or any free slot
+     - window 0 the lowest free slot, window 1 the highest
+   * - Request and credit
+     - a request sent in the cycle of its pick, a credit counted at the end of
+       its own cycle
+     - at the pins three cycles after the pick, and ``sreq_credit`` registered
+       before it is counted
+
+The models check the finer scheme. The RTL's coarser scoreboard and its later
+steps were not modelled, and that they keep the properties above rests on the
+reasoning below, not on a model run.
+
+* Whenever the RTL finds a task ready, the models would too, because every
+  sector that a load needs in a window has been requested on its slot. The RTL
+  only makes tasks later. That changes no data, because a window stays held
+  until its last task and the order of writebacks is free.
+* A load can wait for a sector that only another load needs. A window has two
+  sectors, and each requested sector returns, so the wait is at most that for
+  the window's other sector and every load still retires.
+* The later release keeps the models' order of release before hit. A leader
+  that adds a load to the row up to the task's cycle cancels the release, and
+  one whose slots are taken in the release cycle sees the window as free and
+  requests it again, as in the models.
+* The first task of a leader is sent in t+5 at the earliest, two cycles later
+  than in the models, so it still reads the metadata row after its write.
+
+The bench runs in the next section exercise these paths at the top's ports.
+
 Tests from the findings
 -----------------------
 
-Each case below is a directed test at the top's ports. Cases 1 to 6 are the
-counterexamples in the table above turned into tests.
+Each case below is covered by bench runs at the top's ports (see section
+Verification). Cases 1 to 6 are the counterexamples of section Results turned
+into tests. The bench checks outcomes at the ports, so the cycle cases are
+reached by sweeping the time of a second load across the first one's arrival
+and release.
 
-1. Entry reused by its own load: cap 1, one load with lanes on lines X and Y. X is
-   merged and freed, and Y takes the same entry. Lane data of X must be unchanged.
-2. Hit on a released window: load A needs both windows of X. Window 0 returns and is
-   merged while window 1 is held back. Load B then needs window 0 of X only. A second
-   request for window 0 must go out and B must retire.
-3. Reservation with a leader in track: the cap at 1 and one load on two lines. The second
-   leader must not be broadcast until the first line's entry is freed (without the fix the
-   model shows two lines in flight). Then every entry but one full, two new lines back to
-   back, and credits withheld for 50 cycles under a miss stream. Every load must retire,
-   with one request a window and sector.
-4. Hit in the arrival cycle: return the last needed sector of a window in the cycle in
-   which another load's leader hits that window.
-5. Hit in the release cycle: send the last task of a window in the cycle in which another
-   load's leader hits that entry. The entry must stay valid and the window be requested
-   again.
-6. Earliest task from a hit: a leader that hits a window already arrived must merge its
-   lanes (the task no earlier than three cycles after the broadcast).
-7. Tags above 32 lines: at 48 lines with returns in random order, every return must land
-   in its own window.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Runs
+   * - 1. Entry reused by its own load
+     - ``stride`` under caps of 1 and 2, and at 24 lines with lane i at
+       128*i
+   * - 2. Hit on a released window
+     - ``release``, a hit on window 0 while window 1 of the line is held back
+   * - 3. Reservation with a leader in track, credits withheld
+     - ``stride`` at cap 1, ``full`` with entries and slots full and credits
+       withheld, ``credits``
+   * - 4. Hit in the arrival cycle
+     - ``release``, hits 20 to 59 cycles after a load, and ``hits``
+   * - 5. Hit in the release cycle
+     - the same runs
+   * - 6. Earliest task from a hit
+     - the same runs
+   * - 7. Tags above 32 lines
+     - every run at 48 lines, with ``full`` hitting windows in the upper half
+       of the slots and ``mixed`` returning in random order

@@ -27,24 +27,26 @@ buffer.
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Cells at first synthesis
      - SRAMs
    * - Partition
      - ``lrc_part``
      - ``u_part0`` to ``u_part3``
-     - 27,000
+     - 18,584, of which 4,409 registers
      - 3 metadata and 6 assembly, ``fakeregfile_32x46``
    * - Top
      - ``lrc_top``
      - 1
-     - 19,000 at 32 lines
+     - 33,808 at 48 lines, 30,473 at 32 (macros and partitions counted as one
+       cell each)
      - 8 line buffer, ``fakeregfile_64x64``
 
 Partition k serves lanes 8k to 8k+7. The top parameter ``LINES`` is the number
-of in-flight line entries. It is 32, and any value from 24 to 48 is accepted.
-It sizes the line CAM, the line table and the scoreboard, and moves the top's
-size more than anything else. Entry numbers are 6 bits, load slots 5 bits and
-window slots 6 bits at any ``LINES``, and no interface width depends on it.
+of in-flight line entries. It is 48, and any value from 24 to 48 is accepted.
+It sizes the line CAM and the entry state of the line table, and moves the
+top's size more than anything else. Entry numbers are 6 bits, load slots 5 bits
+and window slots 6 bits at any ``LINES``, and no interface width depends on it.
+Section Sizes and margins gives the reason for 48.
 
 Function
 ========
@@ -104,13 +106,16 @@ register sits at either boundary.
    candidate of the lowest-numbered partition as the leader. It registers the
    next leader at the end of this cycle.
 
+The leader line register has one copy for each partition, so that each copy
+can stand near its partition's pins. The CAM reads the first copy.
+
 For example, a fully coalesced 32-bit load with lane i at address
 ``0x4000 + 4*i`` has a single line. Its first leader matches all 32 lanes,
 all four ``cand_valid`` fall, and two cycles later the top
 advances to the next warp.
 
 A leader is only broadcast when a line entry and two window slots can be
-reserved for it, counting the leader still in tracking, and while the number of
+reserved for it, counting a leader still in tracking, and while the number of
 lines in flight with that reservation does not exceed the in-flight cap. A
 match therefore cannot be refused later. When the leader turns out to hit a
 line already in flight, the part of the reservation that it does not use is
@@ -120,54 +125,86 @@ returned. A warp whose lanes are all inactive or faulted is advanced with
 Tracking
 --------
 
-In the cycle after the broadcast the top looks the leader up in its 32-entry
-line CAM. A miss allocates an entry and marks a request for each sector that
-the matches need. A hit marks only the sectors that are not yet requested. One
-cycle later the entry number goes to the partitions (``meta_*``), which write
-line entry, offset, size and sign of the matched lanes into the load's metadata
-row with a lane mask, and set the lane's pending bit for each window that its
-element touches. The top's scoreboard records, for each load slot, the sectors
-of each entry that the load still waits for.
+A leader broadcast in cycle t is compared with every entry of the line CAM in
+the same cycle, straight from the leader register, and the hit is registered.
+In t+1 a hit names its entry, and a miss takes the lowest free entry and writes
+its line into it. The entry number goes to the partitions in t+2 (``meta_*``),
+which write line entry, offset, size and sign of the matched lanes into the
+load's metadata row with a lane mask, and set each matched lane's pending bit
+for each window that its element touches. The write is in effect by the end of
+t+3.
 
-A window slot is released when all loads that need the window have merged it.
-The window's requested and arrived state is cleared with it, and a later hit
-therefore requests the window again. An entry is freed when both its windows are released
-(a window that was never requested counts as released). Because entries are
-freed as soon as their windows are merged, a load that touches more lines than
-``LINES`` still completes. Its later leaders wait until entries free up.
+In t+2 the line table also takes the windows that the matches need, from the
+``match_sectors`` of the four partitions. A needed window that holds no window
+slot takes one, window 0 the lowest free slot and window 1 the highest, so the
+two windows of one leader never share a slot. Needed sectors that are not yet
+requested on the slot are marked requested and unsent. The scoreboard sets the
+load's bit in the row of each needed slot at the end of t+3.
+
+The scoreboard holds one bit per window slot and load slot, 64 rows of 32. It
+records which loads still have to merge each window, not which sectors each of
+them needs. A window is complete when every sector requested on its slot has
+arrived, and only then are tasks made from its row. A load that needs only
+sector 0 of a window therefore also waits for sector 1 when another load has
+requested it. The outcome at the ports is the same, because the writeback
+order is free, and the load waits at most for the window's other sector.
+
+A window slot is released in the cycle after its last task is sent, and the
+window's requested and arrived bits are cleared with it. The last task is the
+one that leaves the slot's row empty, counting a load that a leader adds to the
+row in the task's cycle or the cycle before. A later hit therefore requests the
+window again. An entry is freed in the same cycle as its last held window,
+unless a leader in tracking holds it. Because entries are freed as soon as
+their windows are merged, a load that touches more lines than ``LINES`` still
+completes. Its later leaders wait until entries free up.
 
 Two ordering rules hold where tracking events meet. A hit in the cycle in which
-a window arrives sees the arrival. A hit in the cycle in which an entry is
-released keeps the entry. The messages and the pipeline of the tracking were
-model-checked before its RTL was written, and the decisions that this took are
-recorded in the section Line tracking protocol of the specification.
+a window arrives sees the arrival, because tasks are made from the window's
+state in every cycle and never at the hit. A hit in the cycle in which an entry
+is released keeps the entry. The CAM sets it valid again, and the windows that
+the hit needs take new slots and are requested again. The tracking was
+model-checked before its RTL was written, with a finer scoreboard than the one
+built. Section Line tracking protocol gives the models and how the RTL differs
+from them.
 
 Request and return
 ------------------
 
-Unsent requests are held as one bit per window slot and sector and are picked
-round robin, one request per cycle while the credit count is above zero. A
-request names the window (``sreq_addr``, address bits 47:6), the sectors of
-the pair that it needs, and the window slot as ``sreq_tag``. The top keeps a
-table from slot to entry and window. Because the unsent requests are bits and
-not a queue, nothing can overflow while the memory side withholds credits.
+Unsent requests are held as one bit per window slot and sector. While the credit
+count is above zero, one slot with unsent sectors is picked each cycle, round
+robin, and all its unsent sectors go out as one request. The slot's window is
+read with the pick and its line from the CAM in the next cycle, and the request
+is at the pins three cycles after the pick. It names the window (``sreq_addr``,
+address bits 47:6), its sectors and the window slot as ``sreq_tag``. Because the
+unsent requests are bits and not a queue, nothing can overflow while the memory
+side withholds credits.
 
-The 64 window slots are the 64 rows of the line buffer. A slot is taken from a
-free list when a window is first requested. At 32 lines each window has a
-slot. Above 32 lines a leader can also wait for slots.
+``sreq_credit`` is registered at the port before it is counted. A credit at the
+pins in cycle t can therefore be spent by a pick in t+2, whose request is at the
+pins in t+5.
+
+The 64 window slots are the 64 rows of the line buffer. Above 32 lines the
+windows of the entries can outnumber the slots, and a leader then also waits
+for two free slots.
 
 Returns arrive at up to one a cycle with no back-pressure and in any order.
-Each is written into the line buffer row of its tag with a mask of the sectors
-that ``sret_sectors`` marks and that are outstanding. Other sectors, including
-those of requests made before a core reset, are dropped.
+Each is registered at the port and written in the next cycle into the line
+buffer row of its tag, with a mask of the sectors that ``sret_sectors`` marks
+and that are outstanding (requested, sent and not yet arrived). Other sectors,
+including those of requests made before a core reset, are dropped.
 
 Merge
 -----
 
-A merge task is one load and one window whose sectors for that load have all
-arrived. Tasks come from arrivals and from hits on windows already present. The
-merge sequencer issues one task per cycle. The top reads the window from the
-line buffer and broadcasts it with the task (``task_*`` and ``win_data``).
+A merge task is one load and one window slot. The merge sequencer issues one
+task per cycle. It drains one complete scoreboard row at a time, lowest load
+first, and picks the next complete row round robin a cycle ahead, so a change of
+row costs no cycle. A load added to a row while it is drained waits for the row
+to come round again. When no row is waiting, a return that completes its window
+starts that window's row in the cycle of its line buffer write, which keeps the
+return-to-task path at two cycles. A task clears its scoreboard bit at the end
+of its cycle. The top reads the window from the line buffer and broadcasts it
+two cycles after the task (``task_*``, then ``win_data``).
 
 Each partition reads the load's metadata row and takes each lane that is
 pending on this window and whose metadata names the task's entry. It steers the
@@ -185,33 +222,36 @@ Special cases follow from the pending bits.
   what keeps a load with more lines than ``LINES`` correct (see the review
   table in the design review).
 * A task never reads a metadata row before the write of the leader that created
-  it, because the top holds the first task of a leader until the metadata write
-  has taken effect.
+  it. The scoreboard takes the leader's bits at the end of t+3, the edge at
+  which the metadata write takes effect, so the first task of a leader comes in
+  t+5 at the earliest (a return that completes its window written in t+4), and
+  in t+7 when the window has already arrived.
 
 Writeback
 ---------
 
-When a load's last task has been written, the top sends a read of its assembly
-row (``rd_*``) and drives ``wb_valid`` and ``wb_tag`` in the cycle in which the
-partitions drive their ``wb_data`` and ``wb_fault`` slices. Each partition
-zeroes the lanes that are not active or are faulted and drives ``wb_fault``
-from its lane flops. Loads retire in the order in which they complete. A load
-with no task (all lanes inactive or faulted) is written back through the same
-path, with all lanes zeroed. The slot is free for the next warp two cycles
-after its read.
+A load is ready when its warp has no leader left and no scoreboard row holds
+it. The top then sends a read of its assembly row (``rd_*``), four cycles after
+its last task at the earliest, and drives ``wb_valid`` and ``wb_tag`` three
+cycles after the read, in the cycle in which the partitions drive their
+``wb_data`` and ``wb_fault`` slices. Each partition zeroes the lanes that are
+not active or are faulted and drives ``wb_fault`` from its lane flops. Loads
+retire in the order in which they become ready. A load with no task (all lanes
+inactive or faulted) is written back through the same path, with all lanes
+zeroed. The slot is free for the next warp two cycles after its read.
 
 Path of a load
 ==============
 
-The accept side runs as follows when the queue is empty and the current warp is
-done. Cycle a is the one with the load at the pins.
+The accept side runs as follows when the queue is empty, the current warp is
+done and credits are waiting. Cycle a is the one with the load at the pins.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 88
 
    * - Cycle
-     - Accept to metadata
+     - Accept to request
    * - a
      - load at the pins, slice registered at each partition's north edge
    * - a+1
@@ -220,13 +260,17 @@ done. Cycle a is the one with the load at the pins.
    * - a+2
      - top sees ``qcand_*``, picks the leader and reserves entry, slots and cap
    * - a+3
-     - ``lead_adv`` and ``lead_valid``, warp takes its slot, lanes compared
+     - ``lead_adv`` and ``lead_valid``, warp takes its slot, lanes compared in
+       the partitions and the line in the CAM
    * - a+4
-     - CAM lookup, entry allocated on a miss, requests marked unsent
+     - entry found, or allocated on a miss
    * - a+5
-     - ``meta_valid``, metadata written and pending bits set
+     - ``meta_valid``, window slots taken and sectors marked unsent
    * - a+6
-     - earliest task for this leader, when its window is already present
+     - metadata, pending bits and scoreboard written at the end of the cycle,
+       first request picked
+   * - a+9
+     - first ``sreq_*`` at the pins
 
 The return side sets the latency of the unit. The row is from the return of
 the load's last sector, with no other task or read in the way.
@@ -240,7 +284,7 @@ the load's last sector, with no other task or read in the way.
    * - 0
      - ``sret_*`` at the pins, taken into the sector registers
    * - 1
-     - line buffer write, scoreboard update, task selected
+     - line buffer write, arrived bits set, task selected from the slot's row
    * - 2
      - line buffer read address, task sent to the partitions
    * - 3
@@ -436,8 +480,8 @@ The top keeps the following rules, which the partition relies on.
 * ``lead_valid`` is never 1 in two cycles in a row, and neither is
   ``lead_adv``.
 * The queue never overflows.
-* The first task for a leader of cycle t comes in t+3 or later, and there is at
-  most one task per cycle.
+* The first task for a leader of cycle t comes in t+3 or later (t+5 in this
+  top, see Merge), and there is at most one task per cycle.
 * ``rd_valid`` for a load comes in c+4 or later after its last task c, with
   ``wb_valid`` and ``wb_tag`` driven by the top in r+3.
 * The slot is given to a new warp in r+2 or later.
@@ -468,11 +512,11 @@ synchronized toggle. It never samples the bus at any other time.
 
 The bus is held for at least one ring cycle (10 ns) after a change, and the core
 captures it about three core cycles (2.8 ns) after the toggle flips. The bus is
-therefore stable around each capture. The bus paths from the ring stop to the
-core's capture registers are constrained with a maximum delay of one core
-period, datapath only, in place of a false path. That keeps their skew far
-below the synchronizer's delay. This is the only timing exception of the
-crossing.
+therefore stable around each capture. Every path from ``ring_clk`` to ``clk``,
+toggle and bus alike, is bounded by one core period without clock latency in
+place of a false path, and hold is not checked between the two clocks. That
+keeps the bus's skew far below the synchronizer's delay. The resend request
+from the core to the ring stop is bounded the same way.
 
 At the end of a core reset the core raises a resend request, which reaches the
 ring stop through a second synchronizer and is held until the core's first
@@ -487,7 +531,7 @@ Resets
 core reset passes a two-register synchronizer at the top, then a distribution
 register for the top's own logic and one for each partition's ``rst_n`` pin,
 then one more register in each level, which resets all registers of that
-level. All core registers of both levels therefore enter and leaves reset at
+level. All core registers of both levels therefore enter and leave reset at
 the same edge. The ring reset passes its own synchronizer and one local stage.
 All registers use synchronous resets, because ASAP7 has no scan flop with an
 asynchronous reset. The edge counts and each port's behaviour in reset are
@@ -525,11 +569,18 @@ Scan and clock gating
 
 All registers are scan flops. Chains hold at most 400 flops, never mix
 clocks, and never end on a synchronizer's first stage, to keep a possibly
-metastable value off ``scan_out``. A partition has 16 chains (up to 6,400
-flops). The top has 24 chains of its own, 23 on ``clk`` (up to 9,200 flops)
-and one, chain 87, on ``ring_clk``. Partition k's chains appear at the top as
-chains 16k to 16k+15, and the top's scan ports are 88 bits wide. Chains are
-stitched by location after the first global placement.
+metastable value off ``scan_out``. A partition has 16 chains, of 274 to 277
+flops in the placed partition. The top has 24 chains of its own, 23 on ``clk``
+(about 320 flops each) and one, chain 87, on ``ring_clk`` (35 flops).
+Partition k's chains appear at the top as chains 16k to 16k+15, and the top's
+scan ports are 88 bits wide. Chains are stitched by location after the first
+global placement, so the RTL ties every own ``scan_out`` bit to 0.
+
+The top gates both ends of the partitions' chains with ``scan_mode``
+(``scan_in[63:0]`` on the way in, ``scan_out[63:0]`` on the way out). In
+functional mode no path then runs across the die between the east-edge scan
+pins and the partitions, and ``scan_out[63:0]`` reads 0. The top's own chains
+(bits 64 to 87) are not gated.
 
 The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` and
 ``scan_mode`` at 1. The ``func`` mode has both at 0.
@@ -582,61 +633,74 @@ Each stage therefore runs at one load per two cycles, and the leader loop, the
 request and return ports and the merge sequencer are all fully used at that
 rate. Any load that is not fully coalesced runs slower.
 
-The pools of slots and entries must also last. By the pipeline, a line entry is
-held for about the return latency L plus 12 cycles and a load slot for about
-L plus 19 (both estimates). At one load per two cycles the pools need:
+The pools of slots and entries must also last. Let L be the return latency,
+from a request at the pins to its return at the pins. By the cycle tables in
+Path of a load, a load slot is held for about L+16 cycles (from the pick of its
+first leader to two cycles after its read), a line entry for about L+9 and a
+window slot for about L+8. At one load per two cycles the pools need:
 
-* load slots (L+19)/2, within 32 up to L = 45;
-* line entries (L+12)/2, within ``LINES`` up to L = 52 at 32 lines, 36 at 24
-  lines and beyond the slot bound at 48;
-* window slots L+12, within 64 up to L = 52.
+* load slots (L+16)/2, within 32 up to L = 48;
+* window slots L+8, within 64 up to L = 56;
+* line entries (L+9)/2, within ``LINES`` up to L = 87 at 48 lines, 55 at 32
+  lines and 39 at 24 lines.
 
-The 32 load slots bind first, and full rate holds to about 45 cycles of return
-latency. The workload runs at 40 cycles and prints ``FIGURE cycles_per_load``
-over its steady state, which the locked goal holds to 2.0. At 48 cycles the
-slot bound gives about 32/(48+19) loads a cycle, 2.1 cycles per load, and a
-bench run reports it.
+At 48 lines the 32 load slots bind first, and full rate holds to about 48
+cycles of return latency. The ``workload`` run streams fully coalesced loads at
+40 cycles and prints ``FIGURE cycles_per_load`` over its steady state, which the
+locked goal holds to 2.0. It measured 2.0, and the ``latency48`` run measured
+2.0 at 48 cycles. At 24 lines the entries would bind at about 39 cycles.
 
-The latency from the last needed sector at the pins to the writeback at the
-pins is 9 cycles by the cycle table in Path of a load, against the bound of 12
-that the register file's reserved slot sets. The three spare cycles can take
-repeater registers if the layout needs them, without changing the design. The
-workload prints ``FIGURE return_latency_cycles`` from isolated loads.
+The latency from the return of a load's last sector at the pins to its
+writeback at the pins is 9 cycles by the cycle table in Path of a load, against
+the bound of 12 that the register file's reserved slot sets. The last sector
+is the last one requested on the load's windows, which may be one that only
+another load needs. The three spare cycles can take repeater registers if the
+layout needs them, without changing the design. The ``workload`` run prints
+``FIGURE return_latency_cycles`` from isolated loads, and measured 9.
+
+.. include:: protocol.rst
 
 Sizes and margins
 =================
 
-These figures are estimates made before the first synthesis, which replaces
-them.
+The plan sized the unit from estimates of 27,000 cells for a partition and
+19,000 for the top at 32 lines, 127,000 in all. The first synthesis gave the
+figures in the table of section Levels, about 105,000 cells at 32 lines. We set
+``LINES`` to 48, the top of the accepted range, because that brings the total
+nearest the plan: about 108,000 cells, 15% under it. No function was padded or
+cut to get there.
 
 Partition
 ---------
 
-27,000 cells at ASAP7's mean cell size in logic of this kind (about 0.137 um2)
-take about 3,700 um2. Utilization is counted as the standard cells' area (taps,
-clock tree and repair buffers included, fill and decap not) over the core less
-the macros. At 48% the cells need about 7,700 um2 of free core. The nine 32x46
-macros are 6.08 x 16.8 um each, 920 um2 in all.
+The flow derives the partition's size from its pins and its cells. The south
+edge carries 712 pins (136 of the leader loop, 539 of the other top signals and
+37 of clock, reset, settings and scan), and the north edge 680 (416 for the
+lane slice and 264 for the writeback slice). At one pin on every second M5 track
+(96 nm) and 1 um clear at each corner, the south edge sets the width to
+70.4 um.
 
-The width is set by the 680 pins of the north edge, 416 for the lane slice and
-264 for the writeback slice. On every second M5 track (96 nm) they take 65 um,
-and the M5 supply stripes take the rest of 75 um. The south edge carries 712
-pins (136 of the leader loop, 539 of the other top signals and 37 of clock,
-reset, settings and scan), which take 68 um at the same spacing. The height
-then follows from the area: 8,850 um2 over 75 um is 118 um. That gives
-3,700 / (8,850 - 920), or 47% utilization, which is the 48% target within the
-accuracy of the cell estimate.
+The height gives 48% utilization, counted as the standard cells' area (taps,
+clock tree and repair buffers included, fill and decap not) over the core less
+the macros. The cells take 3,156 um2 after the scan swap, with 10% more allowed
+for the clock tree and repair, and the nine 32x46 macros take 919 um2, which
+makes the partition 70.4 x 123.1 um. The routed partition has 3,584 um2 of
+cells, 48.0% by that count.
 
 Die and channels
 ----------------
 
-Four partitions of 75 um and three channels of at most 8 um make 324 um, and
-with the core margins the die is about 330 um wide. Its height is 118 um of
-partitions, a strip of about 5 um above them for the top's pin wires and port
-buffers, and a band of about 55 um for the top, about 180 um in all. The band is 18,150 um2.
-The line buffer takes 1,870 um2 of it, and the top's 19,000 cells about
-2,600 um2. The band's size therefore comes from the line buffer, the window bus and pin
-access, not from the top's cells.
+Four partitions of 70.4 um, channels of 4.3, 7.9 and 4.3 um (the centre one
+takes the north handshake pins down to the band) and 2.2 um at each side make
+the die 302.8 um wide. Its height is 123.1 um of partitions, a strip of 5.4 um
+above them for the top's pin wires and port buffers, and a band of 56.2 um for
+the top, 184.7 um in all. The band's height comes from the 512-bit window bus,
+which on M4 at 45% of the tracks takes 512 x 48 nm / 0.45 = 54.6 um, rounded up
+to whole rows.
+
+The band is about 17,000 um2. The line buffer takes 1,870 um2 of it, and the
+placed top has 6,916 um2 of cells. The band's size therefore comes from the
+line buffer, the window bus and pin access, not from the top's cells.
 
 Pins by edge
 ------------
@@ -666,55 +730,77 @@ Pins by edge
 Partition port budgets
 ----------------------
 
-The partitions are timed alone with budgets derived from the top's. The top's
-budgets are 422 ps of external delay on inputs and on the sector request
-outputs, 375 ps on the writeback outputs (469 ps in revision B) and 4 ns on the
-ring, as the integration notes list in section Port timing. The registers of
-both levels see the same clock insertion delay, and a budget at a partition pin
-is therefore the top's budget plus the top's own part of the path, or a share of the
-period for paths inside the unit. The usable period is 0.937 ns less 28 ps of
-setup uncertainty, 909 ps.
+The partitions are timed alone with budgets derived from the top's, which the
+integration notes list in section Port timing. Each budget is the time spent
+outside the partition, from the mean clock arrival at its registers, in the
+functional mode with 28 ps of setup uncertainty. Minimum delays are 0, and
+every port is driven and loaded as at the top. The split follows four rules.
+
+* Lane and writeback slices use top pins straight above the partition. The
+  partition takes the top's budget plus 50 ps for the top's port buffer, a few
+  microns of wire and the offset between the two levels' mean clock arrivals.
+  The writeback starts from revision B's 469 ps, not A's 375 ps, because the
+  partition is frozen for revision B.
+* Between a top register and a partition register, the level that launches
+  gets a quarter of the period (234 ps) and the level that captures the rest
+  (703 ps).
+* Inputs that the partition registers at its edge are broadcast by the top
+  along the whole row, so the top keeps half the period for them (469 ps).
+* Scan ports reach the top's east edge across the die, so they get the top's
+  422 ps plus a quarter period. In the shift mode every port gets the top's
+  4 ns plus up to 500 ps of top wiring.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 10 10 48
+   :widths: 40 10 12 12 26
 
    * - Partition ports
      - Kind
      - Budget
-     - Derivation
+     - Left inside
+     - Rule
    * - ``ld_addr``, ``ld_size``, ``ld_signed``, ``ld_mask``
      - input
-     - 0.462 ns
-     - the top's 422 ps plus 40 ps for its port buffer and pin wire,
-       leaving 447 ps to the slice register
+     - 472 ps
+     - 437 ps
+     - slice, 422 + 50
    * - ``wb_data``, ``wb_fault``
      - output
-     - 0.509 ns
-     - revision B's 469 ps plus 40 ps, because one partition serves both
-       revisions, leaving 400 ps from the register
-   * - ``lead_*``
+     - 519 ps
+     - 390 ps
+     - slice, 469 + 50
+   * - ``acc_valid``, ``lead_valid``, ``lead_adv``, ``lead_slot``,
+       ``lead_line``
      - input
-     - 0.250 ns
-     - the top's leader register and up to 90 um of wire to the inner corner
-       of partitions 0 and 3, leaving 659 ps for compare and priority
+     - 234 ps
+     - 675 ps
+     - top launches
    * - ``cand_*``, ``qcand_*``, ``match_sectors``
      - output
-     - 0.650 ns
-     - the wire back and the top's select and reservation, leaving 259 ps for
-       the partition's register and output buffer
-   * - ``acc_valid``, ``meta_*``, ``task_*``, ``win_data``, ``rd_*``,
-       ``rst_n``, ``cg_enable``
+     - 703 ps
+     - 206 ps
+     - top captures
+   * - ``meta_*``, ``task_*``, ``win_data``, ``rd_*``, ``cg_enable``,
+       ``rst_n``
      - input
-     - 0.550 ns
-     - a top register and up to about 200 um of repeated wire, leaving 359 ps
-       to a partition input register
-   * - ``scan_*`` in the shift mode
+     - 469 ps
+     - 440 ps
+     - broadcast
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - both
-     - 4.0 ns
-     - as at the top
+     - 656 ps
+     - 253 ps
+     - scan, 422 + 234
+   * - every port in the shift mode
+     - both
+     - 4.5 ns
+     -
+     - shift, 4 ns + 0.5 ns
 
-Flat timing across the levels checks that the split holds.
+In the leader loop the partition thus has 675 ps for the eight 41-bit compares,
+the lowest-lane pick and the candidate select, and the top has 703 ps for the
+wire back, the pick of the lowest partition and the reservation. Flat timing
+across the levels checks that the split holds.
 
 IR drop and power
 -----------------
@@ -732,9 +818,8 @@ Vt mix
 ------
 
 LVT cells are the default. SLVT cells are placed only by synthesis and timing
-repair, and are held to 28% of the cells at each level, about 7,500 in a
-partition and 5,300 at the top. We expect them on the leader loop's compare
-and select and in the crossbar.
+repair, and are held to 28% of the cells at each level. We expect them on the
+leader loop's compare and select and in the crossbar.
 
 Floorplan
 =========
@@ -743,17 +828,20 @@ Floorplan
 
       north: lane and writeback slices above their partitions,
              load and writeback control over the centre channel
-   +---------+--+---------+--+---------+--+---------+
-   | u_part0 |  | u_part1 |  | u_part2 |  | u_part3 |  118 um
-   |   R0    |  |   R0    |  |   MY    |  |   MY    |
-   +---------+--+---------+--+---------+--+---------+
-   |           window bus on M6, east and west      |
-   |                 CAM and leader                 |
-   |            scoreboard, merge sequencer  ring   |   55 um
-   |     |ports|   line buffer, 4 pairs      stop   |
-   +----------------+----------------+--------------+
-      west third       centre third     east third
+   +----------+--+----------+--+----------+--+----------+
+   | u_part0  |  | u_part1  |  | u_part2  |  | u_part3  |  123.1 um
+   |   R0     |  |   R0     |  |   MY     |  |   MY     |
+   +----------+--+----------+--+----------+--+----------+
+   |            window bus on M6, east and west         |
+   |       CAM                line table,   scoreboard  |
+   |                          merge seq.                |   56.2 um
+   |       pair pair###  pair pair                ring  |
+   +-----------------+-----------------+----------------+
+      west third       centre third      east third
       (B pins)         (A pins)
+
+      ###  fence of the sector port registers and buffers
+      pair two facing 64x64 macros of the line buffer
 
 The four partitions sit in a row along the north edge, with channels of at most
 8 um. Partitions 0 and 1 are placed R0 and partitions 2 and 3 mirrored (MY), so
@@ -767,12 +855,33 @@ then the six assembly SRAMs in a row under a band of writeback registers at the
 north edge. The lane queue, the comparators and the three metadata SRAMs sit by
 the inner south corner.
 
-The top's band holds the line buffer in four facing pairs north of the sector
-pins, the CAM and leader logic under the centre channel, the scoreboard and the
-merge sequencer between them, and the ring stop at the east end. The 512-bit
-window bus runs east and west on M6 (M7 is vertical) over the partitions' south
-edges, and partly in the top band on M4 and M6. The top's M6 supply straps are
-interleaved through the bus to keep all partition stripes fed.
+The sector port registers and their port buffers are fenced at the boundary of
+the west and centre thirds (see Revision B). The line buffer's four facing pairs
+stand on the band's floor, centred on the same boundary, two pairs on each side
+of the fence. The return data then runs from its pins into the fence and
+straight on to the macros beside it, from the centre-third pins now and from
+the west-third pins in revision B. The east pairs stand 12 um off the fence, so
+that the full height of the band stays open beside it for the wires that cross
+the boundary. The CAM sits over the west pairs, the scoreboard at the east end,
+and the line table and merge sequencer between them. The ring stop is at the
+east end, by its pins.
+
+The pairs first stood above the sector pins in the centre third. The return
+data then ran west to the fence and back east to the macros, so the band east of
+the fence carried it twice. A trial global route of a stand-in netlist
+overflowed on 4,584 gcell edges, and with the real netlist the route did not
+finish. With the pairs on the boundary the trial route of the real top
+finished with 1,765 edges over the adjusted capacity, and with 168 once the
+top's M6, which reaches no pin in the band, kept back 10% of its tracks instead
+of 25%. At 48 lines, with a shorter fence and the CAM and scoreboard anchored
+before placement, it leaves 45 edges one track over. The run records on the
+congestion in the top's band and on the top's placed timing at 48 lines give
+the figures.
+
+The 512-bit window bus runs east and west on M6 (M7 is vertical) over the
+partitions' south edges, and partly in the top band on M4 and M6. The top's M6
+supply straps are interleaved through the bus to keep all partition stripes
+fed.
 
 Partitions route on M1 to M5, with their supply pins on M5. The top routes on
 M1 to M7, and M8 and M9 carry only power, fed from bumps in each rail at a
@@ -786,10 +895,10 @@ The core clock enters at the south centre, and the top's tree reaches the
 partitions' clock pins at the middle of their south edges. The targets are
 100 ps of skew and at most 595 ps of insertion delay, measured to all
 registers of both levels. The top's tree is built against each partition's
-clock pin with the partition's own insertion delay (about 250 ps, an estimate)
-as the pin's latency, so that registers of both levels land together. SRAM
-clock pins may be clocked up to 50 ps early to cover the macros' hold time,
-within the skew budget.
+clock pin with the partition's own insertion delay (180 ps mean at the slow
+corner in the routed partition) as the pin's latency, so that registers of both
+levels land together. SRAM clock pins may be clocked up to 50 ps early to cover
+the macros' hold time, within the skew budget.
 
 ``ring_clk`` enters on the east edge and clocks only the ring stop. Its only
 crossings into and out of the core are the toggle, the resend request and the
@@ -810,11 +919,11 @@ Revision A is built to take that move.
 * The west third of the south edge holds no other pin.
 * The sector port buffers and registers are placed and fixed at the boundary
   of the west and centre thirds, so the same cells reach either pin set within
-  about 110 um, and B only reroutes. 3% of the top is about 570 cells, fewer
-  than the 573 port buffers, so moving them would not fit.
+  about 110 um, and B only reroutes. 3% of the top is about 1,000 cells at 48
+  lines, fewer than the 1,163 cells in the fence, so moving them would not fit.
 * The top's horizontal routing in the band is kept below half its capacity.
 * A's sector inputs and writeback outputs keep the slack that B's budgets take
-  away, 93 ps and 94 ps.
+  away, 93 ps and 94 ps. The placed top has 305 ps and 290 ps on them.
 
 Revision B is a script on revision A's routed database, proved equivalent to it
 and signed off again. The pin move is tried on A's placed database early.
@@ -822,9 +931,69 @@ and signed off again. The pin move is tried on A's placed database early.
 Verification
 ============
 
-This specification and the reference model come before the RTL. The
-self-checking testbench is written from them by someone other than the RTL's
-author, and its sustained workload measures the throughput and gives the
-activity for power. The tracking protocol is model-checked as described in the
-section Line tracking protocol of the specification. Each finding of the
-design review has a test or run, listed in the design review.
+This specification and the reference model come before the RTL, and the
+self-checking testbench is written from them and the interface specification,
+not from the RTL. It drives only the top's ports. It checks every writeback
+against the reference model and the port rules of the interface specification:
+no request without a credit, no sector requested again while outstanding, no
+more lines in flight than the cap, outputs at 0 in reset and payloads at 0
+without their valid. Each run is one ``+test`` argument of the bench, built at
+48 lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Traffic
+   * - ``workload``
+     - 240 fully coalesced word loads at 40 cycles of return latency, then four
+       isolated loads for the latency figure
+   * - ``latency48``
+     - the same stream at 48 cycles
+   * - ``mixed``
+     - random loads of up to six lines from a pool of 24, returns after 8 to
+       60 cycles in random order and 30% of them split, credits in 70% of the
+       cycles, random values on idle inputs and ring words for other units
+   * - ``credits``
+     - random loads on 128 lines, returns after 20 to 120 cycles, credits
+       withheld for 50 of every 120 cycles
+   * - ``hits``
+     - random loads of up to three lines from a pool of six, returns in order
+       after 4 to 30 cycles, so that most leaders hit lines in flight
+   * - ``stride``
+     - 32 lanes on a 128-byte stride, alone and back to back, then under caps
+       of 24, 6, 1 and 2, so that a load reuses its own entries, then slots
+       reused with other lane masks
+   * - ``release``
+     - a load on both windows of a line, window 0 returned after 20 cycles and
+       window 1 after 90, and a hit on window 0 0 to 63 cycles later, then hits
+       20 to 59 cycles after a load, across its arrival and release
+   * - ``full``
+     - entries and slots filled, hits with the slots full, hits on windows
+       held in the lowest slots and in the upper half (only above 32 lines), a
+       miss stream with credits withheld for 50 of every 70 cycles, and a cap
+       one below ``LINES``
+   * - ``core_reset``
+     - core resets in mid-traffic with stale returns, settings kept across a
+       reset, the unit disabled across a reset, both resets together, a credit
+       in the first cycle after reset, and loads offered across a reset
+   * - ``ring_reset``
+     - ring resets in mid-traffic, settings back at their reset values after
+       odd and even numbers of writes, and words in each of the first ring
+       cycles after a reset
+   * - ``settings``
+     - forwarded words, writes to unused registers, every value of register
+       0, loads in flight that retire after a disable, and caps of 0, 1, 5,
+       ``LINES`` - 1, ``LINES`` + 1, 255 and ``LINES``, each measured as lines
+       in flight
+   * - ``first_write``
+     - a cap write that lands from 30 cycles before to 6 cycles after the end
+       of a core reset
+
+The random runs also measure the most lines in flight before and after their
+traffic, so that an entry that is never freed shows. The same bench runs as
+extra benches at 24 lines (``stride``, ``full`` and ``mixed``) and at 32 lines
+(``full`` and ``mixed``). The tracking protocol is model-checked as described
+in section Line tracking protocol. Each finding of the design review has a
+test or run, listed with its status in the design review.
