@@ -132,6 +132,14 @@ real ports, partitions and macros and rough logic.
      - 45
      -
      - 6,916
+   * - Top, the same with the centre channel at 7.92 um (it measured 8.04 um, over the 8 um limit)
+     - Placement
+     - 52.1
+     - 0
+     -
+     - 95
+     -
+     - 6,957
 
 The records beside this table explain the partition's first route and the congestion
 in the top's band.

@@ -15,6 +15,7 @@ TOP_FIRST_OWN_CHAIN = 64
 MAX_LAYER = {"part": "M5", "top": "M7"}
 SUPPLY_LAYER = {"part": "M5", "top": "M9"}
 MIN_HALO_UM = 0.5
+MAX_CHANNEL_UM = 8.0
 PIN_ROOM_UM = 4.0
 SCAN_ENABLE_ROOT_FANOUT = 4
 SYNC_FIRST_STAGE = re.compile(r"sync\.meta(\$|$)")
@@ -297,6 +298,12 @@ class Checker:
                     left, _, right, _ = self.box(f"u_part{partition}")
                     pattern = rf"{lane_bus}\[({'|'.join(str(bit) for bit in range(partition * 8 * bits, (partition + 1) * 8 * bits))})\]"
                     self.expect_edge(pattern, "north", left, right)
+            # Channels between neighbouring partitions
+            for partition in range(3):
+                gap = self.box(f"u_part{partition + 1}")[0] - self.box(f"u_part{partition}")[2]
+                if gap > MAX_CHANNEL_UM:
+                    self.fail(f"channel between u_part{partition} and u_part{partition + 1} is {gap:.2f} um, above {MAX_CHANNEL_UM} um")
+                self.note(f"channel u_part{partition} to u_part{partition + 1}: {gap:.2f} um")
             channel = (self.box("u_part1")[2], self.box("u_part2")[0])
             self.expect_edge(r"ld_valid|ld_ready|ld_tag\[\d+\]|wb_valid|wb_tag\[\d+\]", "north", *channel)
             third = width / 3.0

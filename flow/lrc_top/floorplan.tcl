@@ -14,11 +14,12 @@ set part_height [expr {[$partition getHeight] / double($dbu)}]
 # Die. The band under the partitions carries the 512-bit window east and west; on M4 at 45%
 # of its tracks that takes 512 * 0.048 / 0.45 = 55 um. Above the partitions 5.4 um hold the
 # lane pins' wires and port buffers. The centre channel takes the north handshake pins down to
-# the band, the other two only keep the partitions apart.
+# the band, the other two only keep the partitions apart. The centre one is set a track under
+# 8 um, because snapping the mirrored copies onto the M5 tracks can widen it by up to 48 nm.
 set band [expr {ceil(512 * 0.048 / 0.45 / 2.16) * 2.16}]
 set above 5.4
 set side 2.16
-set channels {4.32 8.0 4.32}
+set channels {4.32 7.92 4.32}
 set partitions {u_part0 R0 u_part1 R0 u_part2 MY u_part3 MY}
 
 # R0 copies start on an M5 track and MY copies end half a track past one, so that the
