@@ -42,7 +42,7 @@ package lrc_ref_pkg;
 
   function automatic logic lane_fault(logic active, logic [1:0] size, logic [47:0] address);
     int offset;
-    offset = address[6:0];
+    offset = int'(address[6:0]);
     if (!active)
       return 1'b0;
     if (size == 2'd3)
