@@ -46,6 +46,13 @@ report_design_area
 report_worst_slack -max
 report_tns
 
+# Guards, ahead of the checkpoint so that a failing run leaves none. The SDC is read again, with
+# the scan controls held as in the functional mode, so that its queries can be watched.
+check_sdc_matches $::env(SDC_FILE)
+check_endpoints
+check_macros
+check_supply_pins
+
 write_db $results/6_place.odb
 write_def $results/6_place.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $results/6_place.v

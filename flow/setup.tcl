@@ -1,4 +1,4 @@
-# Libraries, parasitics and helpers shared by every stage
+# Libraries, parasitics and procedures that every stage uses
 
 set platform $::env(PLATFORM_DIR)
 set design $::env(DESIGN_NAME)
@@ -156,4 +156,166 @@ proc repair_hold {controls} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set_dont_use $hold_cells
   set_case_analysis 0 $controls
+}
+
+# Reads an SDC and fails if one of its object patterns, or a clock that a port delay names, matches
+# nothing, which the timer only warns about. The queries are watched while the file is read;
+# those with -quiet or -of_objects may be empty on purpose and are left alone.
+proc check_sdc_matches {sdc} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set delays {set_input_delay set_output_delay}
+  set ::sdc_patterns 0
+  set ::sdc_misses {}
+  foreach command [concat $queries $delays] {
+    rename ::$command ::unwatched_$command
+  }
+  foreach command $queries {
+    proc ::$command {args} [format {
+      set found [::unwatched_%1$s {*}$args]
+      if {"-quiet" ni $args && "-of_objects" ni $args} {
+        incr ::sdc_patterns
+        if {$found eq {}} { lappend ::sdc_misses "%1$s [lindex $args end]" }
+      }
+      return $found
+    } $command]
+  }
+  foreach command $delays {
+    proc ::$command {args} [format {
+      set at [lsearch -exact $args -clock]
+      if {$at >= 0 && ![sta::is_object [lindex $args $at+1]]} {
+        incr ::sdc_patterns
+        if {[::unwatched_get_clocks -quiet [lindex $args $at+1]] eq {}} {
+          lappend ::sdc_misses "%1$s -clock [lindex $args $at+1]"
+        }
+      }
+      return [::unwatched_%1$s {*}$args]
+    } $command]
+  }
+  try {
+    read_sdc $sdc
+  } finally {
+    foreach command [concat $queries $delays] {
+      rename ::$command {}
+      rename ::unwatched_$command ::$command
+    }
+  }
+  puts "sdc: [llength $::sdc_misses] of $::sdc_patterns patterns in [file tail $sdc] match nothing"
+  if {[llength $::sdc_misses] > 0} {
+    error "[file tail $sdc] has patterns that match nothing: [join [lrange $::sdc_misses 0 9] {; }]"
+  }
+}
+
+# Unconstrained endpoints in the view of the constraints read last. check_setup also lists an
+# endpoint that only a set_max_delay from a port without input delay bounds (the first stage of
+# the top's reset synchronizers), and the timer does time that path, so an endpoint counts only
+# where the timer finds no constrained path to it.
+proc check_endpoints {} {
+  sta::with_output_to_variable report {
+    set clean [check_setup -unconstrained_endpoints -verbose]
+  }
+  set listed {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> name]} { lappend listed $name }
+  }
+  if {![regexp {There (?:are|is) (\d+) unconstrained endpoint} $report -> count]} {
+    set count 0
+  }
+  if {$clean != ($count == 0) || $count != [llength $listed]} {
+    error "check_setup returned $clean with a report that cannot be read: [string range $report 0 400]"
+  }
+  set open {}
+  foreach name $listed {
+    set pin [sta::find_pin $name]
+    if {$pin in {{} NULL}} { set pin [get_ports -quiet $name] }
+    set timed 0
+    if {$pin ni {{} NULL}} {
+      foreach end [find_timing_paths -to $pin -path_delay max] {
+        if {![$end is_unconstrained]} { set timed 1 }
+      }
+    }
+    if {!$timed} { lappend open $name }
+  }
+  puts [format "endpoints: %d of %d unconstrained (%d timed through a path delay alone)" \
+    [llength $open] [sta::endpoint_count] [expr {$count - [llength $open]}]]
+  if {[llength $open] > 0} {
+    error "unconstrained endpoints: [join [lrange $open 0 9] {, }]"
+  }
+}
+
+# Every macro placed inside the core, on the manufacturing grid and clear of every other instance.
+# The ASAP7 grid is one database unit, so there the grid test cannot fail.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+  set core [$block getCoreArea]
+  set macros {}
+  set boxes {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    lappend macros $inst
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] in {NONE UNPLACED SUGGESTED}} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name is outside the core"
+    }
+    foreach edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {$edge % $grid != 0} {
+        lappend faults "$name is off the manufacturing grid"
+        break
+      }
+    }
+    lappend boxes [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Overlaps, each pair once
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED SUGGESTED}} { continue }
+    set box [$inst getBBox]
+    foreach macro $boxes {
+      lassign $macro other x0 y0 x1 y1
+      if {$other eq $inst || [$box xMin] >= $x1 || [$box xMax] <= $x0 ||
+          [$box yMin] >= $y1 || [$box yMax] <= $y0} {
+        continue
+      }
+      set fault [join [lsort [list [$inst getName] [$other getName]]] " overlaps "]
+      if {$fault ni $faults} { lappend faults $fault }
+    }
+  }
+  puts "macros: [llength $faults] faults in [llength $macros] macros"
+  if {[llength $faults] > 0} {
+    error "illegal macro placement: [join [lrange $faults 0 9] {; }]"
+  }
+}
+
+# Every supply pin of every instance, taps and macros included, on a net of its own kind
+proc check_supply_pins {} {
+  set open {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set kinds {}
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} { continue }
+      lappend kinds $kind
+      incr count
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {"POWER" ni $kinds || "GROUND" ni $kinds} {
+      lappend open "[$inst getName] ([[$inst getMaster] getName] has no power or no ground pin)"
+    }
+  }
+  puts "supply: [llength $open] faults in $count pins"
+  if {[llength $open] > 0} {
+    error "supply pins off VDD and VSS: [join [lrange $open 0 9] {, }]"
+  }
 }
