@@ -41,10 +41,11 @@ TOP_ENV := FLOW_DIR=flow PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(THREADS) \
 
 # One stage: $(1) level (PART or TOP), $(2) checkpoint name, $(3) script, $(4) inputs beside the
 # script and the previous checkpoint, $(5) further outputs, $(6) settings beside the level's. A
-# stage reruns when the checksums of its inputs or its settings change.
+# stage reruns when the checksums of its inputs, its level's SDC (which every stage reads) or its
+# settings change.
 define pnr_stage
-$$($(1)_PNR)/$(2).sum: FORCE $(4)
-	$$(call stamp,$(FLOW_COMMON) $(3) $(4),$$($(1)_ENV) $(6))
+$$($(1)_PNR)/$(2).sum: FORCE $(4) $$($(1)_SDC)
+	$$(call stamp,$(FLOW_COMMON) $(3) $(4) $$($(1)_SDC),$$($(1)_ENV) $(6))
 
 $$($(1)_PNR)/$(2).odb $$($(1)_PNR)/$(2).def $(5) &: $$($(1)_PNR)/$(2).sum
 	mkdir -p $$($(1)_PNR)/reports
@@ -157,6 +158,14 @@ $(PART_PNR)/check_faults.txt: $(PART_PNR)/6_place.def scripts/check_floorplan.py
 	mv $@.tmp $@
 	@tail -n 1 $@
 
+# Each fault case must make its placement guard fail.
+$(PART_PNR)/check_guards.txt: $(PART_PNR)/6_place.odb $(PART_SDC) $(FLOW_COMMON) flow/place.tcl \
+    tests/faults/run_guards.py $(wildcard tests/faults/*.tcl)
+	$(PART_ENV) $(PART_ADJUSTMENTS) $(PYTHON) tests/faults/run_guards.py --work $(PART_PNR)/guard_faults \
+	    -- $(PNR) $(PNR_FLAGS) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@tail -n 1 $@
+
 .PHONY: flow-part flow-top flow-images part-cts part-grt part-drt part-final part-views
 part-cts: $(PART_PNR)/7_cts.odb
 part-grt: $(PART_PNR)/8_grt.odb
@@ -169,7 +178,8 @@ flow-images: doc/img/lrc_part_placed.png doc/img/lrc_top_placed.png
 
 # What the Makefile asks of the flow
 FLOW_TARGETS := flow-part flow-top
-FLOW_CI_TARGETS := $(PART_PNR)/6_place.odb $(PART_PNR)/check_floorplan.txt $(PART_PNR)/check_faults.txt
+FLOW_CI_TARGETS := $(PART_PNR)/6_place.odb $(PART_PNR)/check_floorplan.txt $(PART_PNR)/check_faults.txt \
+    $(PART_PNR)/check_guards.txt
 FLOW_SIGNOFF_TARGETS := flow-part flow-top
 PART_LAST_NETLIST := $(PART_PNR)/6_place.v
 PART_PLACED_DEF := $(PART_PNR)/6_place.def
