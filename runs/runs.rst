@@ -140,6 +140,22 @@ real ports, partitions and macros and rough logic.
      - 95
      -
      - 6,957
+   * - Partition, first whole sign-off run (routed database of 01:39)
+     - Sign-off
+     - 62.6
+     - 0
+     - 7.4
+     -
+     - not judged, GDS stale
+     - 3,547
+   * - Partition and top rebuilt after the placement guards and the SDC in every stage's stamp
+     - Partition final (routed, extracted); top placement
+     - 40.9 (partition), 17.9 (top)
+     - 0
+     - 8.1 (partition)
+     - 66 (top)
+     - 0 (partition, router)
+     - 3,606 (partition), 6,968 (top)
 
 The records beside this table explain the partition's first route and the congestion
 in the top's band.

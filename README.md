@@ -12,28 +12,29 @@ tracking, memory ports, 8 SRAMs), 44 SRAMs in all.
 
 The design is **not signed off**. The RTL, testbench, constraints and the flow
 through placement of both levels are in place; the partition is also routed to
-GDS. No whole sign-off run has been made yet at either level.
+GDS, and its first whole sign-off run passed 21 checks and missed on static IR
+drop and on a stale GDS; the top has not been run whole yet.
 
 ## Targets and results
 
 Figures come from the commit that last changed the RTL, constraints or floorplan
-(`97e198d`), with the runs named in the last column; runs are recorded in `runs/`.
+(`3932ce2`), with the runs named in the last column; runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.067 GHz (0.937 ns) | partition placed +33.9 ps, routed and extracted +36.5 ps setup (slow), +7.8 ps hold (fast); top placed +52.1 ps, TNS 0 (slow, 5% OCV, 28 ps uncertainty), 95 gcell edges over the adjusted capacity, all with free tracks | partition flow (`runs/part_first_route.rst`), top placement (`runs/top_placed_timing.rst`) |
+| Clock `clk` | 1.067 GHz (0.937 ns) | partition placed +41.7 ps, routed and extracted +40.9 ps setup (slow) and +8.1 ps hold (fast), sign-off +62.6 ps setup and +7.4 ps hold on the earlier route; top placed +17.9 ps, TNS 0 (slow, 5% OCV, 28 ps uncertainty), 66 gcell edges over the adjusted capacity, all with free tracks | partition flow (`runs/part_first_route.rst`), top placement (`runs/top_placed_timing.rst`) |
 | Throughput | one fully coalesced 32-bit load per 2 cycles | 2.0 cycles per load (locked goal at most 2.0); 2.0 at 48 cycles of return latency | bench `+test=workload`, `+test=latency48` |
 | Return to writeback | at most 12 cycles | 9 cycles (locked goal at most 12) | bench `+test=workload` |
 | Cells | about 127,000, 27,000 per partition and 19,000 top | first synthesis: partition 18,584, top 34,009 at 48 lines; total 108,345, 15% under | synthesis (`make synth`) |
 | In-flight lines `LINES` | 32 planned, 24 to 48 accepted | 48, the value that brings the total nearest 127,000 | synthesis at 24, 32 and 48 lines |
-| Utilization | 48% per partition | 44.5% placed, 48.3% routed (cells, taps and buffers over core less macros); partition 70.4 x 123.1 um, die 302.8 x 184.7 um | partition flow |
+| Utilization | 48% per partition | 44.4% placed, 48.3% routed (cells, taps and buffers over core less macros); partition 70.4 x 123.1 um, die 302.8 x 184.7 um | partition flow |
 | Channels between partitions | at most 8 um | 4.32, 7.94 and 4.32 um | floorplan check on the placed top |
-| Clock skew, insertion | 100 ps, 595 ps | partition: 20.8 ps, 210 ps; top: not built yet | partition flow |
+| Clock skew, insertion | 100 ps, 595 ps | partition: 23.4 ps, 212 ps; top: not built yet | partition flow |
 | SLVT share | at most 28% of cells | partition 1.2%, top 1.8% at synthesis | synthesis |
 | Layers | partitions M1-M5, top M1-M7, M8-M9 power | held by the floorplan check at both levels | `scripts/check_floorplan.py` |
 | Scan | chains of at most 400 flops, clocks never mixed | partition 16 chains of 274 to 277 flops; top 24 own chains of 35 to 320, one on `ring_clk` | floorplan check |
 | Mutants | 85% of 30, 70% of 20 in control | partition 28/30, 16/20; top 26/30, 20/20 | CI (`bash .ci/run`) |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | not run | |
+| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 1.46% VDD, 1.34% VSS (miss); top not run | partition's first whole sign-off (`runs/part_first_signoff.rst`) |
 | Revision B | sector ports to the west third | not run | |
 
 ## What is closed and what is open
@@ -46,11 +47,14 @@ Closed:
   bench passes in sign-off's bench check at both levels.
 - Constraints for the functional and shift modes of both levels.
 - Floorplan, macro placement, power grid, scan stitching and placement of both
-  levels; the partition routed to GDS with 0 DRC markers, and its views.
+  levels; the partition routed to GDS with 0 router DRC markers, and its views.
+- The partition's first whole sign-off: timing, electrical, logic, bench,
+  coverage, mutants, gate simulation, placement, routing and power pass.
 
 Open (each miss with its figure is in `signoff/pending`):
-- Whole sign-off runs of both levels, flat timing, the own checks for scan
-  shift and four-state reset, clock tree and routing of the top, IR drop,
+- The partition's IR drop (1.46% against 0.5%) and its drc and lvs on a fresh
+  GDS; the top's whole sign-off run, flat timing, the own checks for scan
+  shift and four-state reset, clock tree, routing and IR drop of the top,
   revision B.
 - Coverage in CI and RTL freeze.
 
