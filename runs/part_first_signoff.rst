@@ -59,3 +59,13 @@ missing from the GDS. The database had been rebuilt at 01:39 through the
 partition's views, which do not need the GDS, so the GDS of 23:29 was stale.
 ``make flow-part`` rebuilds both. The deck itself found only markers of the 9
 rules that stock blocks also break (12,386 in 36 of 104 windows).
+
+Decks on the rebuilt GDS
+========================
+
+After ``make flow`` rebuilt the partition's database and GDS together (03:15),
+``signoff run signoff/lrc_part.toml --only drc,lvs`` passed both decks: lvs traced
+every wire and via of the database to the cells' pins (8 of 8 items, with the
+SRAMs as black boxes), and drc found only the 12,424 markers of the 9 rules that
+stock blocks break too, in 36 of 104 windows. Both failed only on their pending
+rows, which were then removed. IR drop is the partition's one remaining miss.

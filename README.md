@@ -12,8 +12,9 @@ tracking, memory ports, 8 SRAMs), 44 SRAMs in all.
 
 The design is **not signed off**. The RTL, testbench, constraints and the flow
 through placement of both levels are in place; the partition is also routed to
-GDS, and its first whole sign-off run passed 21 checks and missed on static IR
-drop and on a stale GDS; the top has not been run whole yet.
+GDS. Its first whole sign-off run passed 21 checks and missed on static IR drop
+and on a stale GDS; drc and lvs then passed on the rebuilt GDS. The top has not
+been run whole yet.
 
 ## Targets and results
 
@@ -49,11 +50,11 @@ Closed:
 - Floorplan, macro placement, power grid, scan stitching and placement of both
   levels; the partition routed to GDS with 0 router DRC markers, and its views.
 - The partition's first whole sign-off: timing, electrical, logic, bench,
-  coverage, mutants, gate simulation, placement, routing and power pass.
+  coverage, mutants, gate simulation, placement, routing and power pass, and
+  drc and lvs pass on the rebuilt GDS.
 
 Open (each miss with its figure is in `signoff/pending`):
-- The partition's IR drop (1.46% against 0.5%) and its drc and lvs on a fresh
-  GDS; the top's whole sign-off run, flat timing, the own checks for scan
+- The partition's IR drop (1.46% against 0.5%); the top's whole sign-off run, flat timing, the own checks for scan
   shift and four-state reset, clock tree, routing and IR drop of the top,
   revision B.
 - Coverage in CI and RTL freeze.
