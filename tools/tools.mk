@@ -7,6 +7,8 @@ EQCHECK := eqcheck
 THREADS := 4
 
 PNR_FLAGS := -threads $(THREADS) -no_init -no_splash -exit
+PNR_HOOK := tools/pnr_hook.tcl
+export LAYOUT_HOOK := $(PNR_HOOK)
 SIM_FLAGS := --threads $(THREADS) --build-threads $(THREADS)
 EQCHECK_WALL_S := 1800
 
@@ -87,3 +89,48 @@ $(EQ_PART)/passed: $(EQ_DIR)/lrc_part.sum
 	tail -n 3 $(EQ_PART)/run.log
 	touch $@
 
+# Scan shift and four-state reset simulations of the routed netlists
+# The simulator runs each netlist from X, with the kit's cell models and without their timing. The
+# checks write their reports to $(SCAN_DIR)/LEVEL/NAME.txt and fail on any miss.
+SCAN_DIR := $(BUILD)/scan
+KIT_CELL_MODELS := $(ASAP7)/verilog/stdcell
+SIM_GATES := $(SIM) sim $(SIM_FLAGS) -nospecify -f {files} --top {top} --seed 1
+
+gate_check = mkdir -p $(SCAN_DIR)/$(1) && $(PYTHON) $(2) --kit-models $(KIT_CELL_MODELS) \
+    --work $(SCAN_DIR)/$(1) --simulator '$(SIM_GATES)' $(3) > $(SCAN_DIR)/$(1).txt \
+    || { cat $(SCAN_DIR)/$(1).txt; exit 1; }; tail -n 1 $(SCAN_DIR)/$(1).txt
+
+PART_GATE_ARGS = --top lrc_part --netlist $(PART_PNR)/final.v $(addprefix --model ,$(PART_MODELS))
+TOP_GATE_ARGS = --top lrc_top --netlist $(TOP_PNR)/final.v --partition-netlist $(PART_PNR)/final.v \
+    $(addprefix --model ,$(TOP_MODELS))
+PART_CHAIN_ARGS = --chain-report $(PART_PNR)/scan_chains.txt
+TOP_CHAIN_ARGS = --chain-report $(TOP_PNR)/scan_chains.txt --partition-chain-report $(PART_PNR)/scan_chains.txt
+
+.PHONY: scan-shift-part scan-shift-top reset-x-part reset-x-top scan-shift-faults reset-x-faults
+
+scan-shift-part:
+	$(call gate_check,lrc_part/shift,scripts/scan/shift.py,$(PART_GATE_ARGS) $(PART_CHAIN_ARGS))
+
+scan-shift-top:
+	$(call gate_check,lrc_top/shift,scripts/scan/shift.py,$(TOP_GATE_ARGS) $(TOP_CHAIN_ARGS))
+
+reset-x-part:
+	$(call gate_check,lrc_part/reset,scripts/reset_x.py,$(PART_GATE_ARGS))
+
+reset-x-top:
+	$(call gate_check,lrc_top/reset,scripts/reset_x.py,$(TOP_GATE_ARGS))
+
+# Each fault case, a broken copy of the partition's netlist, must make its check fail.
+sim_faults = mkdir -p $(SCAN_DIR)/lrc_part && $(PYTHON) tests/faults/run_sim_faults.py --check $(1) \
+    --netlist $(PART_PNR)/final.v $(PART_CHAIN_ARGS) $(addprefix --model ,$(PART_MODELS)) \
+    --kit-models $(KIT_CELL_MODELS) --work $(SCAN_DIR)/lrc_part/$(1)_faults \
+    -- $(PYTHON) $(2) --top lrc_part --netlist {netlist} $(addprefix --model ,$(PART_MODELS)) $(3) \
+    --kit-models $(KIT_CELL_MODELS) --work {work} --simulator '$(SIM_GATES)' \
+    > $(SCAN_DIR)/lrc_part/$(1)_faults.txt || { cat $(SCAN_DIR)/lrc_part/$(1)_faults.txt; exit 1; }; \
+    tail -n 1 $(SCAN_DIR)/lrc_part/$(1)_faults.txt
+
+scan-shift-faults:
+	$(call sim_faults,shift,scripts/scan/shift.py,$(PART_CHAIN_ARGS))
+
+reset-x-faults:
+	$(call sim_faults,reset,scripts/reset_x.py)
