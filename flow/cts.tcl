@@ -81,6 +81,56 @@ if {$leaves eq {}} { error "the clock tree has no free-running leaf net" }
 # leaf's registers by up to 70 ps.
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# The SRAM clock buffers draw more than any cell around them, and beside the SRAMs the rows are
+# short and fed by one strap on thin rails: the IR drop at such a buffer was 0.8%, and still 0.7%
+# with the buffer moved 2 um off its SRAM. Each buffer goes onto the nearest long VDD strap at a
+# point at least 3 um clear of every macro and its halo.
+proc strap_point {block x y} {
+  set clear 3000
+  set keep_out {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set grow [expr {$halo eq "NULL" ? 0 : max([$halo xMin], [$halo yMin])}]
+    lappend keep_out [list [expr {[$box xMin] - $grow - $clear}] [expr {[$box yMin] - $grow - $clear / 2}] \
+                           [expr {[$box xMax] + $grow + $clear}] [expr {[$box yMax] + $grow + $clear / 2}]]
+  }
+  set core [$block getCoreArea]
+  set best [list $x $y]
+  set best_cost 1e30
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} { continue }
+      if {[$sbox yMax] - [$sbox yMin] < 40000} { continue }
+      set strap_x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      for {set step 0} {$step < 80} {incr step} {
+        foreach candidate_y [list [expr {$y + $step * 270}] [expr {$y - $step * 270}]] {
+          if {$candidate_y < [$sbox yMin] || $candidate_y > [$sbox yMax]} { continue }
+          if {$candidate_y < [$core yMin] + 1000 || $candidate_y > [$core yMax] - 1000} { continue }
+          set free 1
+          foreach box $keep_out {
+            lassign $box left bottom right top
+            if {$strap_x > $left && $strap_x < $right && $candidate_y > $bottom && $candidate_y < $top} {
+              set free 0
+              break
+            }
+          }
+          if {!$free} { continue }
+          set cost [expr {abs($strap_x - $x) + abs($candidate_y - $y)}]
+          if {$cost < $best_cost} {
+            set best [list $strap_x $candidate_y]
+            set best_cost $cost
+          }
+          break
+        }
+        if {$best_cost < 1e30 && $step * 270 > $best_cost} { break }
+      }
+    }
+  }
+  return $best
+}
+
 foreach {rclk wclk} $sram_clocks {
   set sram [$rclk getInst]
   set box [$rclk getBBox]
@@ -100,6 +150,7 @@ foreach {rclk wclk} $sram_clocks {
   for {set level 0} {$level < 2 && [llength [$trunk getBTerms]] == 0} {incr level} {
     set trunk [[[[$trunk getFirstOutput] getInst] findITerm A] getNet]
   }
+  lassign [strap_point $block $pin_x $pin_y] pin_x pin_y
   set name "[string map {. _} [$sram getName]]_clock"
   set sram_buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
   set sram_net [odb::dbNet_create $block $name]

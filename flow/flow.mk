@@ -106,13 +106,32 @@ $(eval $(call part_view,fast,,,$(PART_PNR)/lrc_part_typical.lib))
 PART_VIEWS := $(PART_PNR)/lrc_part.lef $(addprefix $(PART_PNR)/lrc_part_,slow.lib typical.lib fast.lib)
 
 # Top
-$(eval $(call pnr_stage,TOP,1_floorplan,flow/lrc_top/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(PART_PNR)/lrc_part.lef $(PART_PNR)/lrc_part_slow.lib))
+$(eval $(call pnr_stage,TOP,1_floorplan,flow/lrc_top/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(PART_PNR)/lrc_part.lef $(PART_PNR)/lrc_part_slow.lib $(PNR_HOOK)))
 $(eval $(call pnr_stage,TOP,2_scan_swap,flow/scan_swap.tcl,$(TOP_PNR)/1_floorplan.odb))
 $(eval $(call pnr_stage,TOP,3_macros,flow/lrc_top/macros.tcl,$(TOP_PNR)/2_scan_swap.odb))
 $(eval $(call pnr_stage,TOP,4_pdn,flow/lrc_top/pdn.tcl,$(TOP_PNR)/3_macros.odb))
 $(eval $(call pnr_stage,TOP,5_scan_chains,flow/scan_chains.tcl,$(TOP_PNR)/4_pdn.odb))
 $(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb,$(TOP_PNR)/6_place.v,\
     $(TOP_ADJUSTMENTS)))
+
+# The top's clock tree, routing and finished layout, with the partitions as blocks
+TOP_ROUTE_COMMON := flow/report.tcl $(TOP_SDC) $(PART_VIEWS)
+$(eval $(call pnr_stage,TOP,7_cts,flow/cts.tcl,$(TOP_PNR)/6_place.odb $(TOP_ROUTE_COMMON),,$(ROUTE_SETTINGS)))
+$(eval $(call pnr_stage,TOP,8_grt,flow/grt.tcl,$(TOP_PNR)/7_cts.odb $(TOP_ROUTE_COMMON),,\
+    $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS)))
+$(eval $(call pnr_stage,TOP,9_drt,flow/drt.tcl,$(TOP_PNR)/8_grt.odb $(TOP_ROUTE_COMMON),,$(ROUTE_SETTINGS)))
+$(eval $(call pnr_stage,TOP,final,flow/finish.tcl,$(TOP_PNR)/9_drt.odb $(TOP_ROUTE_COMMON),\
+    $(TOP_PNR)/final.v $(TOP_PNR)/final.spef,$(ROUTE_SETTINGS)))
+
+# Revision B's pin move tried on revision A's placed top
+$(eval $(call pnr_stage,TOP,revision_b_trial,flow/lrc_top/revision_b_trial.tcl,$(TOP_PNR)/6_place.odb,,$(TOP_ADJUSTMENTS)))
+
+$(TOP_PNR)/final.gds.sum: FORCE $(TOP_PNR)/final.def $(PART_PNR)/final.gds
+	$(call stamp,flow/merge_gds.py $(TOP_PNR)/final.def $(PART_PNR)/final.gds $(PART_PNR)/lrc_part.lef $(CELL_GDS),$(KLAYOUT))
+
+$(TOP_PNR)/final.gds: $(TOP_PNR)/final.gds.sum
+	$(call merge_gds,$(TOP_PNR)/final.def,lrc_top,$(PART_PNR)/lrc_part.lef,$(PART_PNR)/final.gds) > $@.log 2>&1 \
+	    || { tail -n 20 $@.log; exit 1; }
 
 # Pictures, drawn by OpenROAD's viewer from the placed DEF: a full one in the build folder and a
 # small one for the documents.
@@ -166,14 +185,20 @@ $(PART_PNR)/check_guards.txt: $(PART_PNR)/6_place.odb $(PART_SDC) $(FLOW_COMMON)
 	mv $@.tmp $@
 	@tail -n 1 $@
 
-.PHONY: flow-part flow-top flow-images part-cts part-grt part-drt part-final part-views
+.PHONY: flow-part flow-top flow-images part-cts part-grt part-drt part-final part-views top-place top-cts top-grt \
+    top-drt revision-b-trial
 part-cts: $(PART_PNR)/7_cts.odb
 part-grt: $(PART_PNR)/8_grt.odb
 part-drt: $(PART_PNR)/9_drt.odb
 part-final: $(PART_PNR)/final.odb $(PART_PNR)/final.gds
 part-views: $(PART_VIEWS)
+top-place: $(TOP_PNR)/6_place.odb $(TOP_PNR)/check_floorplan.txt
+top-cts: $(TOP_PNR)/7_cts.odb
+top-grt: $(TOP_PNR)/8_grt.odb
+top-drt: $(TOP_PNR)/9_drt.odb
+revision-b-trial: $(TOP_PNR)/revision_b_trial.odb
 flow-part: $(PART_VIEWS) $(PART_PNR)/final.gds $(PART_PNR)/check_floorplan.txt $(PART_PNR)/6_place.png
-flow-top: $(TOP_PNR)/6_place.odb $(TOP_PNR)/check_floorplan.txt $(TOP_PNR)/6_place.png
+flow-top: $(TOP_PNR)/final.gds $(TOP_PNR)/check_floorplan.txt $(TOP_PNR)/6_place.png
 flow-images: doc/img/lrc_part_placed.png doc/img/lrc_top_placed.png
 
 # What the Makefile asks of the flow

@@ -25,8 +25,12 @@ if top_cell is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+# A partition's GDS holds the standard cells and vias again, under the same names and with the
+# same shapes: each read replaces a cell of that name rather than adding to it.
+merge_options = pya.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in gds.split():
-    layout.read(path)
+    layout.read(path, merge_options)
 
 result = pya.Layout()
 result.dbu = layout.dbu

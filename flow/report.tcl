@@ -19,24 +19,26 @@ proc stage_report {stage} {
     }
   }
 
-  # Clock arrival at the register clock pins, late at the slow corner and early at the fast one,
-  # derates included. SRAM clock pins are reported against the registers' mean.
-  set late {}
-  set early {}
-  set macro_late {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
+  # Clock arrival at the register clock pins of each clock, late at the slow corner and early at
+  # the fast one, derates included. SRAM clock pins are reported against the core clock
+  # registers' mean.
+  set arrivals {}
+  foreach clock [all_clocks] {
+    if {[get_property $clock sources] eq {}} { continue }
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+      lappend late [get_property $pin arrival_max_rise]
+      lappend early [get_property $pin arrival_min_rise]
+    }
+    if {$late eq {}} { continue }
+    dict set arrivals [get_name $clock] [list [lsort -real $late] [lsort -real $early]]
   }
+  set macro_late {}
   foreach pin [get_pins -quiet -hierarchical {*/rclk */wclk}] {
     lappend macro_late [get_property $pin arrival_max_rise]
   }
-  set late [lsort -real $late]
-  set early [lsort -real $early]
-  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-  set skew_slow [expr {[lindex $late end] - [lindex $late 0]}]
-  set skew_fast [expr {[lindex $early end] - [lindex $early 0]}]
 
   set lines {}
   lappend lines [format "%s: %d cells, %.0f um2, utilization %.1f%% of %.0f um2 of core less %.0f um2 of macros" \
@@ -51,9 +53,20 @@ proc stage_report {stage} {
   lappend lines [format "scan controls free: hold wns %.1f ps tns %.1f ps" \
     [worst_slack -min] [total_negative_slack -min]]
   set_case_analysis 0 $scan_controls
-  lappend lines [format "registers: clock arrival %.1f to %.1f ps (mean %.1f), skew %.1f ps late at slow, %.1f ps early at fast" \
-    [lindex $late 0] [lindex $late end] $mean $skew_slow $skew_fast]
+  set checks {}
+  dict for {clock lists} $arrivals {
+    lassign $lists late early
+    set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+    set skew_slow [expr {[lindex $late end] - [lindex $late 0]}]
+    set skew_fast [expr {[lindex $early end] - [lindex $early 0]}]
+    lappend lines [format "%s registers: clock arrival %.1f to %.1f ps (mean %.1f), skew %.1f ps late at slow, %.1f ps early at fast" \
+      $clock [lindex $late 0] [lindex $late end] $mean $skew_slow $skew_fast]
+    lappend checks "$clock skew" $skew_slow $::env(MAX_SKEW) "$clock fast corner skew" $skew_fast $::env(MAX_SKEW) \
+      "$clock insertion" [lindex $late end] $::env(MAX_INSERTION)
+    if {$clock eq "clk"} { set core_mean $mean }
+  }
   if {$macro_late ne {}} {
+    set mean $core_mean
     set macro_late [lsort -real $macro_late]
     lappend lines [format "SRAM clock pins: %.1f to %.1f ps from the registers' mean" \
       [expr {[lindex $macro_late 0] - $mean}] [expr {[lindex $macro_late end] - $mean}]]
@@ -71,8 +84,7 @@ proc stage_report {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/${stage}_limits.rpt
 
   # The tree must stay within the skew and insertion targets through every repair.
-  foreach {figure value limit} [list skew $skew_slow $::env(MAX_SKEW) "fast corner skew" $skew_fast $::env(MAX_SKEW) \
-                                     insertion [lindex $late end] $::env(MAX_INSERTION)] {
+  foreach {figure value limit} $checks {
     if {$value > $limit} { error [format "%s: clock %s %.1f ps is over %s ps" $stage $figure $value $limit] }
   }
 }

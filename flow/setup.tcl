@@ -45,6 +45,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 # Parasitics
 source $platform/setRC.tcl
 
+# Settings of the router's own, if the tools give any, for a design just linked
+proc design_settings {} {}
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
+
 # Scan twin of a plain flop: DFFHQNxN becomes SDFHxN, and DFFHQx4 SDFHx4 behind an inverter.
 proc scan_twin {master} {
   if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} $master -> drive vt]} {

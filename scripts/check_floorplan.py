@@ -120,7 +120,9 @@ def read_def(path):
         match = re.match(r"\s*- (\S+)(.*)", entry, re.S)
         if not match:
             continue
-        nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        # connections come first; a routed DEF's wires follow them after a '+'
+        connections = match.group(2).split("+", 1)[0]
+        nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", connections)
     design["nets"] = nets
 
     special = section(text, "SPECIALNETS")

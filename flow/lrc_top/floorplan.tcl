@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 
 read_verilog $::env(NETLIST)
 link_design $design
+design_settings
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
