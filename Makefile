@@ -108,13 +108,88 @@ bench-part:
 bench-top:
 	$(SIGNOFF) run signoff/lrc_top.toml $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/lrc_top.bench
 
+# Flat timing of the top with its partitions, one session a mode and corner, and the targets that
+# sign-off does not measure
+FLAT_DIR := $(BUILD)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_ENV := PLATFORM_DIR=$(FLOW_PLATFORM) PART_NETLIST=$(PART_PNR)/final.v PART_SPEF=$(PART_PNR)/final.spef
+FLAT_TOP := DESIGN_NAME=lrc_top TOP_NETLIST=$(TOP_PNR)/final.v TOP_SPEF=$(TOP_PNR)/final.spef
+FLAT_TOP_ODB ?= $(TOP_PNR)/6_place.odb
+FLAT_TOP_TREE ?= 0
+FLAT_PLACED_TOP = DESIGN_NAME=lrc_top NO_TOP_SPEF=1 TOP_ODB=$(FLAT_TOP_ODB) TOP_CLOCK_TREE=$(FLAT_TOP_TREE) \
+    PART_VIEW=$(PART_PNR)/lrc_part_%CORNER%.lib
+FLAT_PART := DESIGN_NAME=lrc_part
+
+# Every mode and corner in turn, each report's verdict shown; $(1) the level's settings, $(2) its SDC
+# name, $(3) the report folder
+define flat_timing
+mkdir -p $(3)
+status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+  $(FLAT_ENV) $(1) MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(2)_$$mode.sdc \
+    REPORT_FILE=$(3)/$${mode}_$$corner.rpt $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl \
+    > $(3)/$${mode}_$$corner.log 2>&1 || status=1; \
+  tail -n 1 $(3)/$${mode}_$$corner.rpt || status=1; \
+done; done; exit $$status
+endef
+
+FLAT_PART_INPUTS := $(PART_PNR)/final.v $(PART_PNR)/final.spef
+flat-timing: $(FLAT_PART_INPUTS) $(TOP_PNR)/final.v $(TOP_PNR)/final.spef
+	$(call flat_timing,$(FLAT_TOP),lrc_top,$(FLAT_DIR))
+
+# Before the top is routed: one of its checkpoints with estimated wires, never a pass. Clocks are
+# ideal at the top unless FLAT_TOP_TREE=1 names a checkpoint from the clock tree on (7_cts, 8_grt).
+flat-timing-placed: $(FLAT_PART_INPUTS) $(PART_VIEWS) $(FLAT_TOP_ODB)
+	$(call flat_timing,$(FLAT_PLACED_TOP),lrc_top,$(FLAT_DIR)/placed)
+
+# The partition alone, with its own constraints
+flat-timing-part: $(FLAT_PART_INPUTS)
+	$(call flat_timing,$(FLAT_PART),lrc_part,$(FLAT_DIR)/lrc_part)
+
+# Each fault case must make flat timing fail.
+flat-timing-faults: $(FLAT_PART_INPUTS) $(PART_VIEWS) $(TOP_PNR)/6_place.odb scripts/flat_timing.tcl
+	$(FLAT_ENV) SDC_FILE=$(PART_SDC) $(PYTHON) tests/faults/run_flat_faults.py --work $(FLAT_DIR)/faults \
+	    --top-odb $(TOP_PNR)/6_place.odb --top-sdc $(TOP_SDC) \
+	    --part-view $(PART_PNR)/lrc_part_%CORNER%.lib -- $(PNR) $(PNR_FLAGS)
+
+# Targets from the final layouts; TARGETS_TOP_DEF=$(TOP_PNR)/6_place.def serves before the top is routed.
+TARGETS_TOP_DEF ?= $(TOP_PNR)/final.def
+targets_check = $(PYTHON) scripts/targets.py --part-def $(1) --top-def $(2) \
+    $(addprefix --lef ,$(CHECK_LEFS) $(PART_PNR)/lrc_part.lef) \
+    --floorplan-check $(call check_floorplan,top,$(2),$(PART_PNR)/lrc_part.lef,$(TOP_MAX_LAYER))
+
+targets: $(PART_PNR)/final.def $(TARGETS_TOP_DEF) $(PART_PNR)/lrc_part.lef
+	mkdir -p $(FLAT_DIR)
+	$(call targets_check,$(PART_PNR)/final.def,$(TARGETS_TOP_DEF)) > $(FLAT_DIR)/targets.txt \
+	    || { cat $(FLAT_DIR)/targets.txt; exit 1; }
+	cat $(FLAT_DIR)/targets.txt
+
+# Each fault case must make the target checks fail.
+targets-faults: $(PART_PNR)/final.def $(TOP_PNR)/6_place.def $(PART_PNR)/lrc_part.lef
+	$(PYTHON) tests/faults/run_target_faults.py --part-def $(PART_PNR)/final.def --top-def $(TOP_PNR)/6_place.def \
+	    --work $(FLAT_DIR)/target_faults -- $(call targets_check,{part_def},{top_def})
+
+.PHONY: flat-timing flat-timing-placed flat-timing-part flat-timing-faults targets targets-faults
+
+# Scan shift and four-state reset simulations of the routed netlists, recipes in tools/tools.mk
+.PHONY: scan-shift reset-x sim-faults
+scan-shift: scan-shift-part scan-shift-top
+reset-x: reset-x-part reset-x-top
+sim-faults: scan-shift-faults reset-x-faults
+
 # What CI runs on every landing
 ci: lint bench flow-ci eq early
 
 # Full sign-off, partition before top, outside CI
+# Every check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS := flat-timing targets scan-shift reset-x flat-timing-faults targets-faults sim-faults
+
 signoff: $(if $(FLOW_SIGNOFF_TARGETS),$(FLOW_SIGNOFF_TARGETS),flow-missing)
-	$(SIGNOFF) run signoff/lrc_part.toml $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/lrc_top.toml $(SIGNOFF_JOBS)
+	status=0; \
+	$(SIGNOFF) run signoff/lrc_part.toml $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/lrc_top.toml $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(EARLY_DIR)
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(EARLY_DIR) $(FLAT_DIR) $(SCAN_DIR)
