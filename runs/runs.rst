@@ -156,6 +156,63 @@ real ports, partitions and macros and rough logic.
      - 66 (top)
      - 0 (partition, router)
      - 3,606 (partition), 6,968 (top)
+   * - Partition, SRAM straps, clock buffers beside the pins
+     - Finished, extracted; IR 0.59% on VDD
+     - 24.7
+     - 0
+     - 8.2
+     - 8
+     - 0
+     - 3,626
+   * - Partition, SRAM clock buffers on a strap 3 um clear of macros
+     - Finished, extracted; IR 0.40% VDD, 0.35% VSS
+     - 21.0
+     - 0
+     - 8.1
+     -
+     - 0
+     - 3,621
+   * - Top, first clock tree and global route, crosstalk cures on
+     - Global route; stopped, setup over the 47 ps allowed
+     - -55.5
+     - -1,268.7
+     - 0.5
+     - 2,132
+     -
+     - 8,849
+   * - Top, crosstalk cures off
+     - Finished, extracted, GDS
+     - 47.7
+     - 0
+     - 9.9
+     - 245
+     - 0
+     - 6,845
+   * - Top on the partition's new grid
+     - Finished, extracted, GDS
+     - 34.2
+     - 0
+     - 7.5
+     - 33
+     - 0
+     - 6,789
+   * - Flat timing, both levels routed
+     - Timed flat; skew 86.2 ps, insertion 374.0 ps
+     - 34.2
+     - 0
+     - 8.1
+     -
+     -
+     -
+   * - Revision B pin move on the placed top
+     - Placement; 145 cells added, none moved
+     - 13.7
+     - 0
+     -
+     -
+     -
+     -
 
-The records beside this table explain the partition's first route and the congestion
-in the top's band.
+The records beside this table explain the partition's first route, the congestion in
+the top's band, the partition's IR drop, the top's first route, flat timing and the
+trial of revision B's pin move.

@@ -38,9 +38,10 @@ place_edge_pins $sector_bits south 1.0 [expr {$width / 3.0 - 1.0}] M5 0.384
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+# Only the limits of slew, load and wire length are repaired: setup repair would also work on
+# paths that the move does not touch, and count those cells against it.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
