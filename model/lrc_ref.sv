@@ -33,6 +33,12 @@ package lrc_ref_pkg;
       z = z ^ (z >> 31);
       return z[7:0];
     endfunction
+
+    // A return for a request made before a core reset carries the complement, so that it can
+    // never pass for the data of a request made after it, even for the same window.
+    function logic [7:0] stale_byte_at(logic [47:0] address);
+      return ~byte_at(address);
+    endfunction
   endclass
 
   // Element rules

@@ -24,6 +24,7 @@ module lrc_tb;
   localparam int CREDIT_RANDOM = 1;
   localparam int CREDIT_WITHHELD = 2;
   localparam int CREDIT_NONE = 3;
+  localparam int CREDIT_COUNTED = 4;
 
   localparam int STALL_CYCLES = 1500;
 
@@ -156,6 +157,12 @@ module lrc_tb;
   bit ring_reset_high = 1'b0;
   bit ring_checks_on = 1'b0;
 
+  // Settings captures after a core reset
+  real core_release_time = 0.0;
+  bit  first_ready_pending = 1'b0;
+  real toggle_flip_times [$];
+  int  early_ready_total = 0;
+
   // Reporting
   int    errors = 0;
   int    watchdog_cycles = 30000;
@@ -179,6 +186,8 @@ module lrc_tb;
   int             accept_total = 0;
   int             writeback_total = 0;
   int             last_writeback_cycle = 0;
+  int             accept_pin_cycle = 0;
+  int             writeback_pin_cycle = 0;
   int             ready_cycle = 0;
   bit             record_writebacks = 1'b0;
   int             writeback_cycles [$];
@@ -214,6 +223,15 @@ module lrc_tb;
   int              capacity_seen = 0;
   int              credit_count = 0;
   int              credit_mode = CREDIT_ALWAYS;
+  int              credits_to_grant = 0;
+  bit              credit_in_reset = 1'b0;
+  bit              credit_since_reset = 1'b0;
+  int              credits_spendable = 0;
+  int              recent_credits [$];
+  int              requests_since_reset = 0;
+  int              first_tag_since_reset = -1;
+  bit              stale_hold = 1'b0;
+  int              last_stale_cycle = -1;
   int              credit_percent = 100;
   int              credit_on_cycles = 100;
   int              credit_off_cycles = 50;
@@ -222,6 +240,10 @@ module lrc_tb;
   int              latency_max = 40;
   int              latency_window0 = -1;
   int              latency_window1 = -1;
+  int              latency_of [logic [41:0]];
+  bit              return_held [logic [41:0]];
+  int              request_cycle_of [logic [41:0]];
+  int              return_cycle_of [logic [41:0]];
   bit              return_shuffle = 1'b0;
   int              split_percent = 0;
   int              request_total = 0;
@@ -365,6 +387,7 @@ module lrc_tb;
     end
     step_core_phase();
     check_core_outputs();
+    check_first_ready();
     monitor_writeback();
     monitor_accept();
     monitor_request();
@@ -383,8 +406,10 @@ module lrc_tb;
     if (high && !core_reset_high)
       core_rise_cycle = cycle;
     core_reset_high = high;
-    if (core_phase == PHASE_RUN && !high)
+    if (core_phase == PHASE_RUN && !high) begin
       core_phase = PHASE_FALLING;
+      first_ready_pending = 1'b0;
+    end
     if (core_phase == PHASE_FALLING && cycle >= core_fall_cycle + 6) begin
       clear_core_side();
       core_phase = PHASE_HELD;
@@ -397,6 +422,10 @@ module lrc_tb;
         core_phase = PHASE_FALLING;
       else if (cycle >= core_rise_cycle + 3)
         core_phase = PHASE_RUN;
+    end
+    if (core_phase == PHASE_RUN && cycle == core_rise_cycle + 4) begin
+      core_release_time = $realtime;
+      first_ready_pending = 1'b1;
     end
   endtask
 
@@ -416,6 +445,34 @@ module lrc_tb;
     lines_in_flight.delete();
     window_slot.delete();
     credit_count = 0;
+    credit_since_reset = 1'b0;
+    credits_spendable = 0;
+    recent_credits.delete();
+    requests_since_reset = 0;
+    first_tag_since_reset = -1;
+  endtask
+
+  // The core's first capture after a reset needs a toggle change that it sees after the reset.
+  // The ring stop answers the resend request two ring cycles after the end of reset at the
+  // earliest, so an earlier ld_ready needs a write or a ring reset that flips the toggle near
+  // the end of the core reset. A capture on a toggle left standing at 1 fails here.
+  task automatic check_first_ready();
+    real changed;
+    bit  flipped;
+    if (!first_ready_pending || ld_ready !== 1'b1)
+      return;
+    first_ready_pending = 1'b0;
+    changed = $realtime - clk_period_ns;
+    if (changed >= core_release_time + 20.0)
+      return;
+    early_ready_total++;
+    flipped = 1'b0;
+    foreach (toggle_flip_times[i])
+      if (toggle_flip_times[i] >= core_release_time - 4.0 * clk_period_ns && toggle_flip_times[i] <= changed)
+        flipped = 1'b1;
+    assert (flipped)
+      else fail($sformatf("ld_ready rose %0.1f ns after the end of the core reset with no toggle change since",
+                          changed - core_release_time));
   endtask
 
   task automatic check_core_outputs();
@@ -504,6 +561,7 @@ module lrc_tb;
     accepted.delete(wb_tag);
     accept_cycle.delete(wb_tag);
     last_writeback_cycle = cycle - 1;
+    writeback_pin_cycle = cycle;
     if (record_writebacks) begin
       writeback_cycles.push_back(cycle - 1);
       writeback_times.push_back($realtime);
@@ -518,13 +576,15 @@ module lrc_tb;
     accept_cycle[current_load.tag] = cycle - 1;
     add_needed(current_load, 1);
     accept_total++;
+    accept_pin_cycle = cycle;
     presenting = 1'b0;
-    // A stale return can't be told from a fresh one once slots are requested again.
-    if (core_phase == PHASE_RUN)
-      stale_queue.delete();
   endtask
 
-  function automatic int pick_latency(logic window_bit);
+  function automatic int pick_latency(logic [41:0] window);
+    logic window_bit;
+    window_bit = window[0];
+    if (latency_of.exists(window))
+      return latency_of[window];
     if (!window_bit && latency_window0 >= 0)
       return latency_window0;
     if (window_bit && latency_window1 >= 0)
@@ -538,10 +598,24 @@ module lrc_tb;
     int              count;
     if (!core_checks_on)
       return;
+
+    // A credit counts from the sixth cycle after rst_n rises and may be spent five cycles later.
+    if (sreq_credit === 1'b1 && core_phase == PHASE_RUN && cycle >= core_rise_cycle + 5)
+      recent_credits.push_back(cycle);
+    while (recent_credits.size() > 0 && recent_credits[0] <= cycle - 5) begin
+      void'(recent_credits.pop_front());
+      credits_spendable++;
+    end
+
     if (sreq_valid === 1'b1) begin
       request_total++;
-      assert (credit_count > 0)
-        else fail($sformatf("request without a credit (slot %0d)", sreq_tag));
+      requests_since_reset++;
+      assert (requests_since_reset <= credits_spendable)
+        else fail($sformatf("request %0d since the reset (slot %0d) with only %0d credits received five cycles before",
+                            requests_since_reset, sreq_tag, credits_spendable));
+      if (first_tag_since_reset < 0)
+        first_tag_since_reset = int'(sreq_tag);
+      request_cycle_of[sreq_addr] = cycle;
       assert (sreq_sectors != 2'b00) else fail("request with no sector");
       if (outstanding_sectors[sreq_tag] != 2'b00)
         assert (outstanding_window[sreq_tag] == sreq_addr)
@@ -577,7 +651,7 @@ module lrc_tb;
 
       item.tag = sreq_tag;
       item.window = sreq_addr;
-      item.due = 32'(cycle - 1 + pick_latency(sreq_addr[0]));
+      item.due = 32'(cycle - 1 + pick_latency(sreq_addr));
       if (sreq_sectors == 2'b11 && draw(memory_rng, 100) < split_percent) begin
         item.sectors = 2'b01;
         return_queue.push_back(item);
@@ -590,8 +664,20 @@ module lrc_tb;
         return_queue.push_back(item);
       end
     end
-    credit_count += int'(sreq_credit === 1'b1) - int'(sreq_valid === 1'b1);
+    credit_count += int'(sreq_credit === 1'b1 && core_phase == PHASE_RUN && cycle >= core_rise_cycle + 5) -
+                    int'(sreq_valid === 1'b1);
+    assert (credit_count <= 64) else fail("bench: the memory side holds more than 64 credits unspent");
   endtask
+
+  // Returns owed at a core reset come in any order, some during the reset and the rest from the
+  // sixth cycle after rst_n rises, and all before the first new credit.
+  function automatic bit stale_due();
+    if (stale_queue.size() == 0 || stale_hold)
+      return 1'b0;
+    if (core_phase == PHASE_HELD)
+      return draw(memory_rng, 4) == 0;
+    return core_phase == PHASE_RUN && cycle >= core_rise_cycle + 4;
+  endfunction
 
   task automatic drive_return();
     pending_return_t item;
@@ -602,13 +688,20 @@ module lrc_tb;
     bit              stale;
     pick = -1;
     stale = 1'b0;
-    if (stale_queue.size() > 0 && core_phase != PHASE_FALLING) begin
-      item = stale_queue.pop_front();
+    if (stale_due()) begin
+      pick = draw(memory_rng, stale_queue.size());
+      item = stale_queue[pick];
+      stale_queue.delete(pick);
       stale = 1'b1;
       stale_total++;
+      last_stale_cycle = cycle;
+      assert (!credit_since_reset)
+        else fail($sformatf("bench: return to slot %0d of a request made before the core reset, after the first credit since",
+                            item.tag));
     end else if (core_phase == PHASE_RUN || core_phase == PHASE_FALLING) begin
       foreach (return_queue[i])
-        if (int'(return_queue[i].due) <= cycle && eligible.size() < 16)
+        if (int'(return_queue[i].due) <= cycle && !return_held.exists(return_queue[i].window) &&
+            eligible.size() < 16)
           eligible.push_back(i);
       if (eligible.size() > 0) begin
         if (return_shuffle) begin
@@ -641,7 +734,12 @@ module lrc_tb;
 
     for (int b = 0; b < 64; b++) begin
       junk = next_word(memory_rng);
-      data[8*b +: 8] = item.sectors[b / 32] ? memory.byte_at({item.window, 6'(b)}) : junk[7:0];
+      if (!item.sectors[b / 32])
+        data[8*b +: 8] = junk[7:0];
+      else if (stale)
+        data[8*b +: 8] = memory.stale_byte_at({item.window, 6'(b)});
+      else
+        data[8*b +: 8] = memory.byte_at({item.window, 6'(b)});
     end
     sret_valid <= 1'b1;
     sret_tag <= item.tag;
@@ -651,6 +749,7 @@ module lrc_tb;
     return_total++;
     if (stale)
       return;
+    return_cycle_of[item.window] = cycle + 1;
     outstanding_sectors[item.tag] = outstanding_sectors[item.tag] & ~item.sectors;
     if (outstanding_sectors[item.tag] == 2'b00 && window_slot.exists(item.window) &&
         window_slot[item.window] == int'(item.tag))
@@ -662,20 +761,30 @@ module lrc_tb;
     end
   endtask
 
+  // Credits come from the sixth cycle after rst_n rises, once every return owed from before the
+  // reset has been delivered. Credits while the core is held in reset are lost and not counted.
   task automatic drive_credit();
     bit grant;
     grant = 1'b0;
-    if (core_phase == PHASE_RUN && credit_count < 64) begin
+    if (core_phase == PHASE_RUN && cycle >= core_rise_cycle + 4 && stale_queue.size() == 0 &&
+        cycle > last_stale_cycle && credit_count < 64) begin
       case (credit_mode)
         CREDIT_ALWAYS: grant = 1'b1;
         CREDIT_RANDOM: grant = draw(memory_rng, 100) < credit_percent;
         CREDIT_WITHHELD: grant = (cycle % (credit_on_cycles + credit_off_cycles)) < credit_on_cycles;
+        CREDIT_COUNTED: grant = credits_to_grant > 0;
         default: grant = 1'b0;
       endcase
-      if (credit_single_after_reset && cycle == core_rise_cycle + 3) begin
+      if (credit_single_after_reset && cycle == core_rise_cycle + 4) begin
         grant = 1'b1;
         credit_single_after_reset = 1'b0;
       end
+      if (grant && credit_mode == CREDIT_COUNTED)
+        credits_to_grant--;
+      if (grant)
+        credit_since_reset = 1'b1;
+    end else if (credit_in_reset) begin
+      grant = core_phase == PHASE_HELD || (core_phase == PHASE_WAKING && cycle <= core_rise_cycle + 2);
     end
     sreq_credit <= grant;
   endtask
@@ -754,6 +863,7 @@ module lrc_tb;
     ring_cycle = ring_cycle + 1;
     step_ring_phase();
     check_ring_output();
+    note_toggle_flips();
     ring_sample_valid = ring_in_valid;
     ring_sample_data = ring_in_data;
     ring_sample_must = ring_phase == PHASE_RUN;
@@ -785,6 +895,17 @@ module lrc_tb;
       else if (ring_cycle >= ring_rise_cycle + 4)
         ring_phase = PHASE_RUN;
     end
+  endtask
+
+  // The ring stop may flip its toggle a ring cycle after it takes a write to register 0 or 1,
+  // and in its first cycles after a ring reset.
+  task automatic note_toggle_flips();
+    if (ring_in_valid === 1'b1 && ring_in_data[15:12] == 4'd0 && ring_in_data[11:9] == 3'd0)
+      toggle_flip_times.push_back($realtime + 10.0);
+    if (ring_phase != PHASE_HELD && ring_cycle >= ring_rise_cycle + 1 && ring_cycle <= ring_rise_cycle + 5)
+      toggle_flip_times.push_back($realtime);
+    while (toggle_flip_times.size() > 64)
+      void'(toggle_flip_times.pop_front());
   endtask
 
   task automatic check_ring_output();
@@ -1119,6 +1240,8 @@ module lrc_tb;
       end
     endcase
     start_up();
+    if (mix == "credits")
+      credit_count_steps();
     measure_capacity("capacity before traffic");
     count = mix == "credits" ? 150 : 250;
     void'($value$plusargs("loads=%d", count));
@@ -1375,7 +1498,8 @@ module lrc_tb;
     wait_ready(300, "the ring left reset");
     wait_idle("load after both resets");
 
-    // A credit in the first cycle after reset is counted.
+    // A credit in the sixth cycle after rst_n rises, the first that the memory side may give, is
+    // counted.
     set_credits(CREDIT_NONE, 0);
     credit_single_after_reset = 1'b1;
     core_reset_pulse(20);
@@ -1386,7 +1510,7 @@ module lrc_tb;
       start = request_total;
       core_wait(200);
       assert (request_total == start + 1)
-        else fail("the credit given in the first cycle after reset was not used");
+        else fail("the credit given in the sixth cycle after rst_n rose was not used");
     end
     set_credits(CREDIT_ALWAYS, 100);
     wait_idle("load on the first credit after reset");
@@ -1565,6 +1689,265 @@ module lrc_tb;
     wait_idle("traffic after the reset sweep");
   endtask
 
+  // Requests are outstanding at a core reset, the first in window slot 0. Their returns come
+  // after the reset, with data that no request made after it could have, while a new load
+  // already holds slot 0 for another line and waits for its first credit.
+  task automatic stale_return_steps();
+    lrc_load_t load;
+    for (int hold = 0; hold <= 30; hold += 10) begin
+      wait_idle("traffic before requests outstanding at a core reset");
+      set_memory(400, 400, 1'b0, 0);
+      set_credits(CREDIT_ALWAYS, 100);
+      load_queue.push_back(spread_load(random_line(), 1));
+      wait_requests(1);
+      assert (outstanding_sectors[0] != 2'b00)
+        else fail("the first request after an idle period did not take window slot 0");
+      load_queue.push_back(spread_load(random_line(), 6));
+      wait_requests(6);
+
+      stale_hold = 1'b1;
+      core_reset_pulse(20);
+      set_memory(20, 40, 1'b1, 0);
+      load = spread_load(random_line(), 1);
+      set_lane(load, 1, load.addr[47:0] + 48'd36, 2'd1, 1'b1, 1'b1);
+      load_queue.push_back(load);
+      wait_accepts(1);
+      core_wait(hold);
+      $display("stale returns: %0d owed, released %0d cycles after the load was taken", stale_queue.size(), hold);
+      assert (stale_queue.size() > 0) else fail("no request was outstanding at the core reset");
+      stale_hold = 1'b0;
+      wait_idle("a load in window slot 0 after returns owed from before the reset");
+      assert (first_tag_since_reset == 0)
+        else fail($sformatf("the first request after the reset took slot %0d, not 0", first_tag_since_reset));
+    end
+  endtask
+
+  // No request before the first credit, credits given during a reset are lost, and a request
+  // takes one credit whether it carries one sector or two.
+  task automatic credit_count_steps();
+    lrc_load_t   load;
+    logic [40:0] line;
+    int          start;
+    int          grants [4];
+    set_memory(30, 30, 1'b0, 0);
+    set_credits(CREDIT_COUNTED, 0);
+    credits_to_grant = 0;
+    credit_in_reset = 1'b1;
+    core_reset_pulse(20);
+    wait_ready(600, "a core reset with credits given during it");
+    credit_in_reset = 1'b0;
+
+    // Twelve windows of both sectors, then four of one
+    load = '0;
+    line = random_line();
+    for (int lane = 0; lane < 24; lane++)
+      set_lane(load, lane, {line + 41'(lane / 2), 7'(32 * (lane % 2) + 4)}, 2'd2, 1'b0, 1'b1);
+    for (int lane = 24; lane < 28; lane++)
+      set_lane(load, lane, {line + 41'(lane), 7'd72}, 2'd2, 1'b0, 1'b1);
+    start = request_total;
+    load_queue.push_back(load);
+    wait_accepts(1);
+    core_wait(60);
+    assert (request_total == start)
+      else fail($sformatf("%0d requests before the first credit after reset", request_total - start));
+
+    // The first twelve requests carry both sectors and the last four one.
+    grants = '{3, 1, 5, 7};
+    foreach (grants[i]) begin
+      credits_to_grant = grants[i];
+      start = request_total;
+      core_wait(40);
+      assert (request_total == start + grants[i])
+        else fail($sformatf("%0d requests for %0d credits", request_total - start, grants[i]));
+    end
+    set_credits(CREDIT_ALWAYS, 100);
+    wait_idle("load on counted credits");
+  endtask
+
+  // A load takes the slot of an earlier one whose metadata row names entry 0 in every lane, and
+  // its first line takes entry 0 again. Lanes 1 to 7 of each partition follow on lines of
+  // their own, one leader every two cycles, and the return of the first line is swept so that
+  // its merge reads the row at the edge where a later leader writes one of those lanes. The
+  // read then returns the old row, with entry 0 and the task's window, while the lane's
+  // pending bit is being set, and only the pending bit as it stood before that edge keeps the
+  // lane from taking the first line's bytes.
+  task automatic pending_row_steps();
+    lrc_load_t   earlier;
+    lrc_load_t   later;
+    logic [40:0] lines [8];
+    logic [41:0] first_window;
+    logic [41:0] window_address;
+    int          base;
+    int          meetings;
+    meetings = 0;
+    for (int window = 0; window < 2; window++) begin
+      for (int delay = 1; delay <= 12; delay++) begin
+        base = 64 * window;
+        set_memory(10, 10, 1'b0, 0);
+        latency_of.delete();
+        earlier = '0;
+        lines[0] = random_line();
+        for (int lane = 0; lane < LANES; lane++)
+          set_lane(earlier, lane, {lines[0], 7'(base + 4 * (lane % 16))}, 2'd2, below(2) == 1, 1'b1);
+        load_queue.push_back(earlier);
+        wait_idle("load that leaves its slot's metadata at entry 0");
+
+        for (int k = 0; k < 8; k++)
+          lines[k] = random_line();
+        later = '0;
+        for (int lane = 0; lane < LANES; lane++)
+          set_lane(later, lane, {lines[lane % 8], 7'(base + 4 * ((lane + 5) % 16))}, 2'd2, below(2) == 1, 1'b1);
+        first_window = {lines[0], 1'(window)};
+        latency_of[first_window] = delay;
+        for (int k = 1; k < 8; k++)
+          latency_of[{lines[k], 1'(window)}] = 60;
+        load_queue.push_back(later);
+        wait_idle($sformatf("merge of the first line %0d cycles after its request", delay));
+
+        // The merge reads the row three cycles after the return reaches the pins, and a leader
+        // writes it three cycles before its request does.
+        for (int k = 1; k < 8; k++) begin
+          window_address = {lines[k], 1'(window)};
+          if (return_cycle_of.exists(first_window) && request_cycle_of.exists(window_address) &&
+              return_cycle_of[first_window] + 6 == request_cycle_of[window_address])
+            meetings++;
+        end
+      end
+    end
+    latency_of.delete();
+    $display("pending_row: %0d merges read a row at the edge that wrote a lane pending on the same window",
+             meetings);
+    assert (meetings > 0) else fail("no merge read a metadata row at the edge of a write to it");
+    pending_hit_steps();
+  endtask
+
+  // The same with the first line a hit on a window that another load waits for, so that lanes
+  // 2 and 3 can meet the merge as well. A load in slot 0 holds entry 0 throughout. The earlier
+  // load takes slot 1 and entry 1, and the other load is taken two cycles after the earlier
+  // one's return, after its entry is freed and before its slot is, so that the first line
+  // takes entry 1 again and the other load slot 2. The later load then takes slot 1.
+  task automatic pending_hit_steps();
+    lrc_load_t   holder;
+    lrc_load_t   earlier;
+    lrc_load_t   other;
+    lrc_load_t   later;
+    logic [40:0] lines [8];
+    logic [40:0] earlier_line;
+    logic [41:0] holder_window;
+    logic [41:0] earlier_window;
+    logic [41:0] first_window;
+    logic [41:0] window_address;
+    int          base;
+    int          earlier_return;
+    int          other_accept;
+    int          earlier_writeback;
+    int          later_accept;
+    int          meetings;
+    meetings = 0;
+    for (int window = 0; window < 2; window++) begin
+      for (int delay = 4; delay <= 19; delay++) begin
+        base = 64 * window;
+        set_memory(10, 10, 1'b0, 0);
+        latency_of.delete();
+        holder = spread_load(random_line(), 1);
+        holder_window = {holder.addr[47:7], 1'b0};
+        return_held[holder_window] = 1'b1;
+        load_queue.push_back(holder);
+        wait_requests(1);
+
+        earlier = '0;
+        earlier_line = random_line();
+        earlier_window = {earlier_line, 1'(window)};
+        for (int lane = 0; lane < LANES; lane++)
+          set_lane(earlier, lane, {earlier_line, 7'(base + 4 * (lane % 16))}, 2'd2, below(2) == 1, 1'b1);
+        load_queue.push_back(earlier);
+        while (!return_cycle_of.exists(earlier_window))
+          @(negedge clk);
+        earlier_return = return_cycle_of[earlier_window];
+
+        for (int k = 0; k < 8; k++)
+          lines[k] = random_line();
+        first_window = {lines[0], 1'(window)};
+        return_held[first_window] = 1'b1;
+        latency_of[first_window] = 1;
+        other = '0;
+        set_lane(other, 0, {lines[0], 7'(base + 8)}, 2'd2, 1'b0, 1'b1);
+        set_lane(other, 1, {lines[0], 7'(base + 40)}, 2'd2, 1'b0, 1'b1);
+        @(negedge clk);
+        load_queue.push_back(other);
+        wait_accepts(1);
+        other_accept = accept_pin_cycle;
+        wait_writebacks(1);
+        earlier_writeback = writeback_pin_cycle;
+
+        later = '0;
+        for (int lane = 0; lane < LANES; lane++)
+          set_lane(later, lane, {lines[lane % 8], 7'(base + 4 * ((lane + 5) % 16))}, 2'd2, below(2) == 1, 1'b1);
+        for (int k = 1; k < 8; k++)
+          latency_of[{lines[k], 1'(window)}] = 60;
+        load_queue.push_back(later);
+        wait_accepts(1);
+        later_accept = accept_pin_cycle;
+        while (cycle < later_accept + delay - 2)
+          @(negedge clk);
+        return_held.delete(first_window);
+        wait_writebacks(2);
+        return_held.delete(holder_window);
+        wait_idle($sformatf("merge of a hit %0d cycles after the load was taken", delay));
+
+        // The other load must have been taken as described, and the return must come after the
+        // later load's leader has put it into the window's row, so that its task is the row's
+        // first. The later load's leaders come every two cycles from the third after it was taken.
+        if (other_accept - earlier_return != 2 || earlier_writeback - 1 <= other_accept + 3 ||
+            return_cycle_of[first_window] < later_accept + 7)
+          continue;
+        for (int k = 1; k < 8; k++) begin
+          window_address = {lines[k], 1'(window)};
+          if (request_cycle_of.exists(window_address) &&
+              return_cycle_of[first_window] + 6 == request_cycle_of[window_address])
+            meetings++;
+        end
+      end
+    end
+    latency_of.delete();
+    $display("pending_row: %0d merges of a hit read a row at the edge that wrote a lane pending on the same window",
+             meetings);
+    assert (meetings > 0) else fail("no merge of a hit read a metadata row at the edge of a write to it");
+  endtask
+
+  // A core reset alone with the ring stop's toggle standing at 0 or at 1, and a cap write that
+  // the stop takes from 30 cycles before to 6 cycles after the end of the reset. After a ring
+  // reset the toggle stands at 1, and each write flips it.
+  task automatic toggle_reset_steps();
+    int release_cycle;
+    set_memory(60, 60, 1'b0, 0);
+    for (int offset = -30; offset <= 6; offset += 3) begin
+      for (int writes = 1; writes <= 2; writes++) begin
+        ring_reset_pulse(4);
+        ring_wait(8);
+        for (int i = 0; i < writes; i++)
+          ring_write(1, 16);
+        @(negedge clk);
+        rst_n = 1'b0;
+        core_wait(16);
+        release_cycle = cycle + 30;
+        ring_scheduled_word = {4'd0, 4'd1, 8'd15};
+        ring_scheduled_cycle = release_cycle + offset;
+        ring_scheduled = 1'b1;
+        core_wait(30);
+        rst_n = 1'b1;
+        wait_ready(600, $sformatf("reset with the toggle at %0d and a cap write at offset %0d", writes % 2,
+                                  offset));
+        ring_wait(4);
+        measure_cap(15, $sformatf("cap written %0d cycles from the end of reset, toggle at %0d", offset,
+                                  writes % 2));
+      end
+    end
+    $display("toggle_reset: %0d first captures within two ring cycles of the end of a core reset",
+             early_ready_total);
+    ring_write(1, 255);
+  endtask
+
   // ---------------------------------------------------------------------------
 
   initial begin
@@ -1582,19 +1965,37 @@ module lrc_tb;
     end
     $display("lrc_tb: test %s, seed %0d, LRC_LINES %0d, clk %0.3f ns", test_name, seed, LINES, clk_period_ns);
 
-    watchdog_cycles = (test_name == "settings" || test_name == "first_write") ? 15000 : 10000;
+    watchdog_cycles = (test_name == "first_write" || test_name == "toggle_reset") ? 25000 : (test_name == "settings" || test_name == "stride") ? 15000 : 10000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     case (test_name)
       "workload": test_workload(40, "cycles_per_load");
       "latency48": test_workload(48, "cycles_per_load_latency48");
       "mixed", "credits", "hits": test_random(test_name);
-      "stride": test_stride();
+      "stride": begin
+        test_stride();
+        pending_row_steps();
+      end
       "release": test_release();
       "full": test_full();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        stale_return_steps();
+      end
       "ring_reset": test_ring_reset();
       "settings": test_settings();
-      "first_write": test_first_write();
+      "first_write": begin
+        test_first_write();
+        toggle_reset_steps();
+      end
+      "stale_return", "credit_count", "pending_row", "toggle_reset": begin
+        start_up();
+        case (test_name)
+          "stale_return": stale_return_steps();
+          "credit_count": credit_count_steps();
+          "pending_row": pending_row_steps();
+          default: toggle_reset_steps();
+        endcase
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
