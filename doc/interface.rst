@@ -291,11 +291,19 @@ address bits 47:6, so its bit 0 is the window bit and bits 41:1 are the line.
 must name.
 
 The unit keeps a credit count. It is 0 after a core reset, counts up for each
-cycle in which ``sreq_credit`` is 1 and down by one for each request. A credit
-at the pins in cycle t can be spent by a request at the pins in cycle t+5 at
-the earliest. The number of requests up to cycle t therefore does not exceed
-the credits received up to cycle t-5. The unit makes at most one request a
-cycle.
+cycle in which ``sreq_credit`` is 1 and down by one for each request, whether
+the request carries one sector or two. A credit at the pins in cycle t can be
+spent by a request at the pins in cycle t+5 at the earliest. The number of
+requests since the last reset up to cycle t therefore does not exceed the
+credits received up to cycle t-5, and no request is made before the first
+credit. The unit makes at most one request a cycle.
+
+After every core reset, the one at power-up included, the memory side grants
+its first credit no earlier than the sixth cycle after ``rst_n`` rises, which is
+the cycle that ends at the sixth rising edge of ``clk`` with ``rst_n`` at 1. A
+credit in an earlier cycle can fall inside the reset and is then lost. For
+example, with ``rst_n`` rising between edges 0 and 1, a credit sampled at edge 6
+is always counted and one sampled at edge 4 never is.
 
 The memory side must never hold more than 64 credits granted and not yet
 spent by the unit. The unit does not check this, and its behaviour after such a
@@ -432,7 +440,8 @@ No port takes a transfer while the logic behind it is in reset.
      - only windows of loads taken after reset are requested
    * - ``sreq_credit``
      - ignored, count at 0
-     - counted from the first cycle after reset
+     - counted once the core has left reset, from the sixth cycle after
+       ``rst_n`` rises at the latest
    * - ``sret_*``
      - ignored
      - returns of requests made before the reset are dropped
@@ -449,15 +458,24 @@ ring reset is taken.
 
 A core reset alone does not disturb the ring. Words keep being forwarded and
 consumed, and a write during the core reset is held by the ring stop and
-captured by the core after its reset.
+captured by the core after its reset. The core's first capture after the reset
+needs a change of the ring stop's toggle that the core sees after the reset,
+whichever value the toggle stands at. It is the stop's answer to the resend
+request, two ring cycles after the end of the reset at the earliest, or the
+toggle of a write that the stop takes near the end of the reset. Without such a
+write, ``ld_ready`` therefore stays 0 for at least two ring cycles after the end
+of a core reset.
 
 The memory side must treat a core reset as the loss of all credits that it has
-granted, and grant afresh no earlier than the sixth cycle after ``rst_n`` rises,
-because a credit in an earlier cycle can fall inside the reset. Its returns of
-requests made before the reset may still arrive and are dropped, but they must
-all have arrived, or been discarded, before the first credit after the reset is
+granted, and grant afresh no earlier than the cycle given in section Sector
+request and credits. Its returns of requests made before the reset may still
+arrive, during the reset or after it, and are dropped, but they must all have
+arrived, or been discarded, before the first credit after the reset is
 granted. Otherwise a stale return could name a slot that a new request has
-taken, and it would be written as that request's data.
+taken, and it would be written as that request's data. A new load can take a
+slot and mark its sectors for request before that first credit, and a stale
+return to the slot is still dropped then, because only sectors that have been
+sent are outstanding.
 
 Collisions and ordering
 =======================

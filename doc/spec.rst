@@ -221,6 +221,12 @@ Special cases follow from the pending bits.
   is not written again, because its pending bit is already clear. This is
   what keeps a load with more lines than ``LINES`` correct (see the review
   table in the design review).
+* The pending bits are sampled at the edge that reads the metadata row, before
+  that edge's own updates. A later leader of the same load may write one of its
+  lanes at that very edge. The read then returns the old row, whose lane can
+  still name the task's entry and window from the slot's previous load, but
+  the lane's pending bit is sampled as 0 and the lane is left alone. It is
+  merged by its own line's task, which reads the new row.
 * A task never reads a metadata row before the write of the leader that created
   it. The scoreboard takes the leader's bits at the end of t+3, the edge at
   which the metadata write takes effect, so the first task of a leader comes in
@@ -508,7 +514,12 @@ The ring stop holds the settings as a 10-bit bus (``unit_enable``,
 after each write to register 0 or 1, in its first cycle after a ring reset, and
 when the core asks for a resend. The core synchronizes the toggle with a
 two-register synchronizer and captures the whole bus on each edge of the
-synchronized toggle. It never samples the bus at any other time.
+synchronized toggle. It never samples the bus at any other time. The
+synchronizer and the register that holds the last toggle value seen are left
+out of the core reset and keep following the toggle during it. A toggle that
+the ring left at 1 is therefore not taken for an edge when a core reset ends,
+and the first capture after the reset waits for a real change (the answer to
+the resend request, or a write).
 
 The bus is held for at least one ring cycle (10 ns) after a change, and the core
 captures it about three core cycles (2.8 ns) after the toggle flips. The bus is
@@ -933,11 +944,19 @@ Verification
 
 This specification and the reference model come before the RTL, and the
 self-checking testbench is written from them and the interface specification,
-not from the RTL. It drives only the top's ports. It checks every writeback
+not from the RTL. It drives only the top's ports and never looks inside the
+design, so that it runs unchanged on a netlist. It checks every writeback
 against the reference model and the port rules of the interface specification:
-no request without a credit, no sector requested again while outstanding, no
-more lines in flight than the cap, outputs at 0 in reset and payloads at 0
-without their valid. Each run is one ``+test`` argument of the bench, built at
+no more requests since a reset than credits received five cycles earlier, no
+sector requested again while outstanding, no more lines in flight than the
+cap, no ``ld_ready`` within two ring cycles of the end of a core reset unless a
+ring write has flipped the toggle near it, outputs at 0 in reset and payloads
+at 0 without their valid. Its memory side keeps to its own part of the
+interface and fails the run when it does not: at most 64 credits unspent, the
+first credit after a reset in the sixth cycle after ``rst_n`` rises or later,
+and every return owed from before a core reset delivered before that credit.
+Such a return carries the complement of the memory image, so that it can never
+pass for fresh data. Each run is one ``+test`` argument of the bench, built at
 48 lines.
 
 .. list-table::
@@ -956,15 +975,25 @@ without their valid. Each run is one ``+test`` argument of the bench, built at
        60 cycles in random order and 30% of them split, credits in 70% of the
        cycles, random values on idle inputs and ring words for other units
    * - ``credits``
-     - random loads on 128 lines, returns after 20 to 120 cycles, credits
-       withheld for 50 of every 120 cycles
+     - credits given during a core reset, which are lost, then exactly 3, 1, 5
+       and 7 credits for one load of twelve two-sector and four one-sector
+       requests, each count checked, then random loads on 128 lines, returns
+       after 20 to 120 cycles, credits withheld for 50 of every 120 cycles
    * - ``hits``
      - random loads of up to three lines from a pool of six, returns in order
        after 4 to 30 cycles, so that most leaders hit lines in flight
    * - ``stride``
      - 32 lanes on a 128-byte stride, alone and back to back, then under caps
        of 24, 6, 1 and 2, so that a load reuses its own entries, then slots
-       reused with other lane masks
+       reused with other lane masks. Then a load takes the slot and entry 0 of
+       an earlier one, with lanes 1 to 7 of each partition on lines of their
+       own and the return of its first line swept from 1 to 12 cycles, so that
+       the first line's merge reads the metadata row at the edge at which a
+       later leader writes a lane whose old row names the same entry and
+       window. The same follows with entry 1 and the first line a hit on a
+       window that another load waits for, returned 4 to 19 cycles after the
+       load is taken, which lets lanes 2 and 3 meet the merge too. The run
+       counts these meetings at the ports and fails without one of each kind
    * - ``release``
      - a load on both windows of a line, window 0 returned after 20 cycles and
        window 1 after 90, and a hit on window 0 0 to 63 cycles later, then hits
@@ -977,7 +1006,10 @@ without their valid. Each run is one ``+test`` argument of the bench, built at
    * - ``core_reset``
      - core resets in mid-traffic with stale returns, settings kept across a
        reset, the unit disabled across a reset, both resets together, a credit
-       in the first cycle after reset, and loads offered across a reset
+       in the sixth cycle after ``rst_n`` rises, and loads offered across a
+       reset. Then requests outstanding at a reset, the first in window slot 0,
+       whose returns come 0 to 30 cycles after a new load has taken slot 0 for
+       another line and before its first credit
    * - ``ring_reset``
      - ring resets in mid-traffic, settings back at their reset values after
        odd and even numbers of writes, and words in each of the first ring
@@ -989,11 +1021,17 @@ without their valid. Each run is one ``+test`` argument of the bench, built at
        in flight
    * - ``first_write``
      - a cap write that lands from 30 cycles before to 6 cycles after the end
-       of a core reset
+       of a core reset, then the same sweep again after a ring reset and one or
+       two writes, so that the ring stop's toggle stands at 0 and at 1 when the
+       core reset starts
 
 The random runs also measure the most lines in flight before and after their
 traffic, so that an entry that is never freed shows. The same bench runs as
 extra benches at 24 lines (``stride``, ``full`` and ``mixed``) and at 32 lines
-(``full`` and ``mixed``). The tracking protocol is model-checked as described
+(``full`` and ``mixed``). The steps added to ``credits``, ``stride``,
+``core_reset`` and ``first_write`` also run alone as ``credit_count``,
+``pending_row``, ``stale_return`` and ``toggle_reset``, while sign-off's bench
+check, which takes at most twelve runs, reaches them through the four runs.
+The tracking protocol is model-checked as described
 in section Line tracking protocol. Each finding of the design review has a
 test or run, listed with its status in the design review.
