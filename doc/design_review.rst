@@ -7,8 +7,12 @@ alone, by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding below came with a failing
 case, and the plan was changed for every one of them. A later change of the
-architecture is recorded in the same way, and finding 11 is one. The
-specification describes the design as fixed.
+architecture is recorded in the same way, and finding 11 is one. Findings 12
+to 15 came from a second pass over the plan. The design already held against
+12, 13 and 15, and 14 changed the interface's wording and the bench. Each was
+checked on the built design with a directed test that also fails on a copy of
+the design or bench with the fault put in. The specification describes the
+design as fixed.
 
 Each finding is covered by bench runs, named by their ``+test`` argument and
 described in the specification, section Verification, or by a layout run. The
@@ -156,3 +160,61 @@ and the top's trial global route exist, and the rest are not yet run.
      - the top's global-route congestion report
      - at placement only: 1,765 edges over after the move, 168 with M6 at
        10%, 45 at 48 lines
+   * - 12
+     - A core reset alone while load A's request for line X is outstanding in
+       window slot 0. After the reset load B takes slot 0 for line Y, and A's
+       return, which the memory side still owes, names slot 0 and would be
+       written as B's data.
+     - serious, wrong data
+     - The memory side treats the reset as the loss of its credits and
+       delivers or drops every return owed from before it ahead of its first
+       new credit. The unit writes only sectors that have been sent, and
+       nothing is sent before that credit.
+     - ``core_reset`` (returns owed at the reset, with data no later request
+       can have, delivered 0 to 30 cycles after B holds slot 0), the bench's
+       own check that no such return follows a new credit
+     - passed. Fails when the unit also writes sectors not yet sent, and when
+       the bench delivers the returns after its first credit
+   * - 13
+     - A load takes slot 4 after one that left lane 3's metadata at entry 7,
+       window 0. Its lane 0 gets entry 7 again (line A), lanes 1 and 2 lines
+       of their own, and lane 3 entry 9 (line B). If the merge for line A reads row 4 at the edge at which line
+       B's leader writes lane 3, the read returns the old row while lane 3's
+       pending bit is set, and lane 3 takes line A's bytes.
+     - serious, wrong data
+     - The merge samples the pending bits at the edge that reads the row,
+       before that edge's updates, so lane 3 waits for line B's own task.
+     - ``stride`` (the return of line A swept, as a miss 1 to 12 cycles after
+       its request and as a hit 4 to 19 cycles after the load is taken, the
+       meetings counted at the ports), ``stride`` at 24 lines
+     - passed, 8 and 12 meetings. Fails with the pending bits sampled a
+       cycle late
+   * - 14
+     - The interface gave the credit count after reset, the limit of 64 and
+       the first cycle of a new grant, but left the cost of a two-sector
+       request implicit, and the bench granted a credit in the fifth cycle
+       after ``rst_n`` rises. When the reset synchronizer resolves a cycle late
+       the unit loses that credit, and the memory side's count stays one
+       ahead of the unit's.
+     - moderate, lost credit
+     - The interface counts the first grant edge by edge, from the sixth cycle
+       after ``rst_n`` rises, and states that a request takes one credit
+       whether it carries one sector or two. The bench grants from that cycle
+       and counts requests against the credits received five cycles earlier.
+     - ``credits`` (credits during a reset, then exactly 3, 1, 5 and 7
+       credits for as many requests), ``core_reset``, the credit check in
+       every run
+     - passed. Fails when a two-sector request takes two credits
+   * - 15
+     - The ring stop's toggle stands at 1 and a core reset alone clears the
+       core side. If the core's copy of the last toggle seen were reset to 0,
+       it would take the standing 1 for an edge at the end of reset and
+       capture the settings bus at a time unrelated to the ring, while a ring
+       write may be changing it.
+     - serious, wrong settings
+     - The toggle synchronizer and the last toggle seen are left out of the
+       core reset and follow the toggle through it, so only a change after the
+       reset captures.
+     - ``first_write`` (the sweep again with the toggle at 0 and at 1), the
+       bench's check of the first ``ld_ready`` after every core reset
+     - passed. Fails with the last toggle seen reset to 0
