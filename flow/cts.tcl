@@ -171,6 +171,51 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# The tree balances each partition's clock pin by the insertion delay of its timing view, but
+# flat timing found one copy's registers 40 to 55 ps ahead of the top's, for 114 ps of skew over
+# both levels. A partition whose registers would run more than 10 ps ahead of the top's mean
+# gets buffers in front of its clock pin, one at a time, until they no longer do. The
+# partition's own mean arrival comes from its final report.
+if {[info exists ::env(PART_REPORT)]} {
+  set part_report [open $::env(PART_REPORT)]
+  if {![regexp {clk registers: clock arrival \S+ to \S+ ps \(mean ([0-9.]+)\)} [read $part_report] -> part_latency]} {
+    error "no mean clock arrival in $::env(PART_REPORT)"
+  }
+  close $part_report
+  set top_arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend top_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+  set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lrc_part"} { continue }
+    set name [$inst getName]
+    set clock_pin [$inst findITerm clk]
+    for {set added 0} {$added < 8} {incr added} {
+      set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $part_latency}]
+      if {$arrival > $top_mean - 10.0} { break }
+      set feed [$clock_pin getNet]
+      set delayed [odb::dbNet_create $block "${name}_clock_delay$added"]
+      $delayed setSigType CLOCK
+      set buffer [odb::dbInst_create $block $delay_master "${name}_clock_delay${added}_buffer"]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $delayed
+      $clock_pin disconnect
+      $clock_pin connect $delayed
+      set box [$clock_pin getBBox]
+      $buffer setLocation [$box xMin] [expr {[$box yMin] - 2000}]
+      $buffer setPlacementStatus PLACED
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    puts [format "%s: registers at %.1f ps against the top's mean of %.1f ps, %d delay buffers" $name \
+            [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $part_latency}] $top_mean $added]
+  }
+}
+
 repair_clock_nets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $scan_controls

@@ -66,7 +66,7 @@ $(eval $(call pnr_stage,PART,6_place,flow/place.tcl,$(PART_PNR)/5_scan_chains.od
 ROUTE_COMMON := flow/report.tcl $(PART_SDC)
 $(eval $(call pnr_stage,PART,7_cts,flow/cts.tcl,$(PART_PNR)/6_place.odb $(ROUTE_COMMON),,$(ROUTE_SETTINGS)))
 $(eval $(call pnr_stage,PART,8_grt,flow/grt.tcl,$(PART_PNR)/7_cts.odb $(ROUTE_COMMON),,\
-    $(ROUTE_SETTINGS) $(PART_ADJUSTMENTS)))
+    $(ROUTE_SETTINGS) $(PART_ADJUSTMENTS) SLEW_MARGIN=0))
 $(eval $(call pnr_stage,PART,9_drt,flow/drt.tcl,$(PART_PNR)/8_grt.odb $(ROUTE_COMMON),,$(ROUTE_SETTINGS)))
 $(eval $(call pnr_stage,PART,final,flow/finish.tcl,$(PART_PNR)/9_drt.odb $(ROUTE_COMMON),\
     $(PART_PNR)/final.v $(PART_PNR)/final.spef,$(ROUTE_SETTINGS)))
@@ -116,9 +116,12 @@ $(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb,
 
 # The top's clock tree, routing and finished layout, with the partitions as blocks
 TOP_ROUTE_COMMON := flow/report.tcl $(TOP_SDC) $(PART_VIEWS)
-$(eval $(call pnr_stage,TOP,7_cts,flow/cts.tcl,$(TOP_PNR)/6_place.odb $(TOP_ROUTE_COMMON),,$(ROUTE_SETTINGS)))
+$(eval $(call pnr_stage,TOP,7_cts,flow/cts.tcl,$(TOP_PNR)/6_place.odb $(TOP_ROUTE_COMMON) $(PART_PNR)/reports/final.rpt,,\
+    $(ROUTE_SETTINGS) PART_REPORT=$(PART_PNR)/reports/final.rpt))
+# At the top, six pins of a rebuffered net with 40 loads came out of extraction at 0.3226 ns
+# against the 0.32 ns slew limit, so its repair on the global routes keeps 5% of each limit.
 $(eval $(call pnr_stage,TOP,8_grt,flow/grt.tcl,$(TOP_PNR)/7_cts.odb $(TOP_ROUTE_COMMON),,\
-    $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS)))
+    $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS) SLEW_MARGIN=5))
 $(eval $(call pnr_stage,TOP,9_drt,flow/drt.tcl,$(TOP_PNR)/8_grt.odb $(TOP_ROUTE_COMMON),,$(ROUTE_SETTINGS)))
 $(eval $(call pnr_stage,TOP,final,flow/finish.tcl,$(TOP_PNR)/9_drt.odb $(TOP_ROUTE_COMMON),\
     $(TOP_PNR)/final.v $(TOP_PNR)/final.spef,$(ROUTE_SETTINGS)))

@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 
 # Repair on the routes, which the router then mends where cells moved
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $scan_controls
 detailed_placement

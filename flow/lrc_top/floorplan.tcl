@@ -114,8 +114,23 @@ foreach term [$block getBTerms] {
   if {[$term getFirstPinPlacementStatus] eq "NONE"} { error "port [$term getName] has no place" }
 }
 
-# Port buffers, which sign-off wants at every switching port
+# Port buffers, which sign-off wants at every switching port. buffer_ports leaves out the
+# outputs that a partition drives straight (its scan outputs), so those get one here.
 buffer_ports
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} { continue }
+  set net [$term getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} { continue }
+  set name [regsub -all {[][]} [$term getName] _]
+  set inner [odb::dbNet_create $block "${name}from_block"]
+  $driver disconnect
+  $driver connect $inner
+  set buffer [odb::dbInst_create $block $port_buffer "${name}port_buffer"]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+}
 
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def
