@@ -37,8 +37,8 @@ PART_PLACED_DEF ?=
 
 SIGNOFF := signoff
 SIGNOFF_JOBS := -j $(THREADS)
-# The bench passes, so its mutants are judged on every landing too; coverage joins at RTL freeze.
-BENCH_CHECKS := lock,design,bench,mutants
+# The bench, its mutants and its coverage are judged on every landing.
+BENCH_CHECKS := lock,design,bench,mutants,coverage
 
 # Content stamps
 # A stage depends on a stamp that holds the checksums of its inputs and settings. The stamp is rewritten
