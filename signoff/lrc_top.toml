@@ -80,3 +80,8 @@ top = "lrc_tb"
 files = ["model/lrc_ref.sv", "tb/lrc_tb.sv"]
 defines = { LRC_LINES = "32" }
 plusargs = ["+test=full", "+test=mixed +seed=32"]
+
+# Each partition draws what its own sign-off run measured on the workload (power_mw, 67.97 mW),
+# cells and macros together; its timing view carries no power.
+[power]
+macro_mw.lrc_part = 67.97
