@@ -5,3 +5,10 @@
 proc design_settings {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Repair on the routed layout, extracted with the kit's rules, with the hold cells let in as in
+# the flow's other hold repairs
+proc routed_repair {hold_margin slew_margin} {
+  repair_routed_timing -extract_args "-ext_model_file $::platform/rcx_patterns.rules" \
+    -hold_margin $hold_margin -design_args "-slew_margin $slew_margin"
+}
