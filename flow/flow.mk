@@ -67,7 +67,7 @@ ROUTE_COMMON := flow/report.tcl $(PART_SDC)
 $(eval $(call pnr_stage,PART,7_cts,flow/cts.tcl,$(PART_PNR)/6_place.odb $(ROUTE_COMMON),,$(ROUTE_SETTINGS)))
 $(eval $(call pnr_stage,PART,8_grt,flow/grt.tcl,$(PART_PNR)/7_cts.odb $(ROUTE_COMMON),,\
     $(ROUTE_SETTINGS) $(PART_ADJUSTMENTS) SLEW_MARGIN=0))
-$(eval $(call pnr_stage,PART,9_drt,flow/drt.tcl,$(PART_PNR)/8_grt.odb $(ROUTE_COMMON),,$(ROUTE_SETTINGS)))
+$(eval $(call pnr_stage,PART,9_drt,flow/drt.tcl,$(PART_PNR)/8_grt.odb $(ROUTE_COMMON),,$(ROUTE_SETTINGS) ROUTED_REPAIR=0))
 $(eval $(call pnr_stage,PART,final,flow/finish.tcl,$(PART_PNR)/9_drt.odb $(ROUTE_COMMON),\
     $(PART_PNR)/final.v $(PART_PNR)/final.spef,$(ROUTE_SETTINGS)))
 
@@ -118,11 +118,15 @@ $(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb,
 TOP_ROUTE_COMMON := flow/report.tcl $(TOP_SDC) $(PART_VIEWS)
 $(eval $(call pnr_stage,TOP,7_cts,flow/cts.tcl,$(TOP_PNR)/6_place.odb $(TOP_ROUTE_COMMON) $(PART_PNR)/reports/final.rpt,,\
     $(ROUTE_SETTINGS) PART_REPORT=$(PART_PNR)/reports/final.rpt))
-# At the top, six pins of a rebuffered net with 40 loads came out of extraction at 0.3226 ns
-# against the 0.32 ns slew limit, so its repair on the global routes keeps 5% of each limit.
+# At the top, the pins of a rebuffered net with 40 loads came out of sign-off's extraction up
+# to 9% over the 0.32 ns slew limit, and an input port's hold path 1.1 ps short at the slow
+# corner, where the flow's own extraction read +4.8 ps. With 20 ps of hold kept on the global
+# routes, the sector return ports' hold paths still lost 15 ps in detailed routing, so the top
+# repairs hold and slew once more on its extracted routes, keeping 10 ps and 10%.
 $(eval $(call pnr_stage,TOP,8_grt,flow/grt.tcl,$(TOP_PNR)/7_cts.odb $(TOP_ROUTE_COMMON),,\
-    $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS) SLEW_MARGIN=5))
-$(eval $(call pnr_stage,TOP,9_drt,flow/drt.tcl,$(TOP_PNR)/8_grt.odb $(TOP_ROUTE_COMMON),,$(ROUTE_SETTINGS)))
+    $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS) SLEW_MARGIN=10))
+$(eval $(call pnr_stage,TOP,9_drt,flow/drt.tcl,$(TOP_PNR)/8_grt.odb $(TOP_ROUTE_COMMON),,\
+    $(ROUTE_SETTINGS) ROUTED_REPAIR=1 SLEW_MARGIN=10))
 $(eval $(call pnr_stage,TOP,final,flow/finish.tcl,$(TOP_PNR)/9_drt.odb $(TOP_ROUTE_COMMON),\
     $(TOP_PNR)/final.v $(TOP_PNR)/final.spef,$(ROUTE_SETTINGS)))
 
@@ -154,6 +158,14 @@ doc/img/lrc_part_placed.png: $(PART_PNR)/6_place.def flow/image.tcl
 doc/img/lrc_top_placed.png: $(TOP_PNR)/6_place.def flow/image.tcl $(PART_PNR)/lrc_part.lef
 	$(call image,$<,0.6,$(TOP_PNR)/doc_image.png,ADDITIONAL_LEFS=$(PART_PNR)/lrc_part.lef)
 	cp $(TOP_PNR)/doc_image.png $@
+
+doc/img/lrc_part_routed.png: $(PART_PNR)/final.def flow/image.tcl
+	$(call image,$<,0.25,$(PART_PNR)/doc_routed.png)
+	cp $(PART_PNR)/doc_routed.png $@
+
+doc/img/lrc_top_routed.png: $(TOP_PNR)/final.def flow/image.tcl $(PART_PNR)/lrc_part.lef
+	$(call image,$<,0.6,$(TOP_PNR)/doc_routed.png,ADDITIONAL_LEFS=$(PART_PNR)/lrc_part.lef)
+	cp $(TOP_PNR)/doc_routed.png $@
 
 # Floorplan and scan check on the placed design and on this file's settings
 CHECK_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -202,7 +214,7 @@ top-drt: $(TOP_PNR)/9_drt.odb
 revision-b-trial: $(TOP_PNR)/revision_b_trial.odb
 flow-part: $(PART_VIEWS) $(PART_PNR)/final.gds $(PART_PNR)/check_floorplan.txt $(PART_PNR)/6_place.png
 flow-top: $(TOP_PNR)/final.gds $(TOP_PNR)/check_floorplan.txt $(TOP_PNR)/6_place.png
-flow-images: doc/img/lrc_part_placed.png doc/img/lrc_top_placed.png
+flow-images: doc/img/lrc_part_placed.png doc/img/lrc_top_placed.png doc/img/lrc_part_routed.png doc/img/lrc_top_routed.png
 
 # What the Makefile asks of the flow
 FLOW_TARGETS := flow-part flow-top

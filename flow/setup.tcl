@@ -45,8 +45,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 # Parasitics
 source $platform/setRC.tcl
 
-# Settings of the router's own, if the tools give any, for a design just linked
+# Settings of the router's own, if the tools give any, for a design just linked, and its repair
+# of a routed layout on extracted parasitics, where it has one
 proc design_settings {} {}
+proc routed_repair {hold_margin slew_margin} { error "the router gives no repair of a routed layout" }
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 
 # Scan twin of a plain flop: DFFHQNxN becomes SDFHxN, and DFFHQx4 SDFHx4 behind an inverter.
