@@ -1,0 +1,18 @@
+name,figure,value
+lrc_part,bench_cycles_per_load,2
+lrc_part,bench_cycles_per_load_latency48,2
+lrc_part,bench_return_latency_cycles,9
+lrc_part,bench_steady_end_ns,550.5
+lrc_part,bench_steady_start_ns,213.2
+lrc_part,cell_area_um2,3560
+lrc_part,core_area_um2,8386.88
+lrc_part,die_area_um2,8669.62
+lrc_part,excepted_endpoints,0
+lrc_part,exceptions,2
+lrc_part,hold_slack_ns,0.007941
+lrc_part,period_ns,0.937
+lrc_part,power_mw,67.9658
+lrc_part,setup_slack_ns,0.040706
+lrc_part,synth_cells,18575
+lrc_part,timed_endpoints,20218
+lrc_part,wire_length_um,196118
