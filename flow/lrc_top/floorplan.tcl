@@ -115,21 +115,24 @@ foreach term [$block getBTerms] {
 }
 
 # Port buffers, which sign-off wants at every switching port. buffer_ports leaves out the
-# outputs that a partition drives straight (its scan outputs), so those get one here.
+# outputs that are constant under the functional constraints: the partitions' scan outputs,
+# gated by scan_mode. Those get a buffer here that no later repair may take out.
 buffer_ports
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 foreach term [$block getBTerms] {
   if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} { continue }
   set net [$term getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} { continue }
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} { continue }
   set name [regsub -all {[][]} [$term getName] _]
-  set inner [odb::dbNet_create $block "${name}from_block"]
+  set inner [odb::dbNet_create $block "${name}driver"]
   $driver disconnect
   $driver connect $inner
   set buffer [odb::dbInst_create $block $port_buffer "${name}port_buffer"]
   [$buffer findITerm A] connect $inner
   [$buffer findITerm Y] connect $net
+  $buffer setDoNotTouch 1
+  puts "[$term getName]: port buffer added"
 }
 
 write_db $results/1_floorplan.odb
