@@ -19,8 +19,8 @@ described in the specification, section Verification, or by a layout run. The
 bench is built at 48 lines unless a row says otherwise. Every bench run passed
 at both levels in sign-off's bench check. The extra benches at 24 and 32 lines
 passed in the simulator and as the reference runs of sign-off's mutation check,
-but have not yet run in its bench check. Of the layout runs, the floorplan check
-and the top's trial global route exist, and the rest are not yet run.
+but have not yet run in its bench check. The layout runs are those of the first
+full pass, recorded in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ and the top's trial global route exist, and the rest are not yet run.
        until the first capture, and the cap is clamped to 1 to ``LINES``.
      - ``core_reset``, ``ring_reset``, ``first_write``, ``settings``, the
        crossing check of sign-off
-     - bench runs passed, crossing check not yet run
+     - bench runs passed, crossing check passed at both levels
    * - 7
      - Sign-off wants a buffer at each switching port. With revision A's 573
        sector port buffers beside the centre-third pins, revision B must move
@@ -114,7 +114,8 @@ and the top's trial global route exist, and the rest are not yet run.
        reroutes.
      - the trial pin move on revision A's placed top, with cells added and
        moved counted by the frozen check
-     - not yet run
+     - trial run: 145 cells added and none moved, by the trial's own count;
+       the frozen check waits for revision B's configuration
    * - 8
      - The eight 64x64 macros draw 12.8 mW in about 110 x 55 um, about
        2.1 W/mm2. Point-fed bumps give an estimated 3.6% of drop and pad-fed
@@ -126,7 +127,9 @@ and the top's trial global route exist, and the rest are not yet run.
        line buffer.
      - sign-off ir at both levels, with the feed points stated in each
        configuration
-     - not yet run
+     - the split is in the limits; the partition's ir passed (0.40%), the
+       top's missed (4.24% on VDD, worst at the line buffer); both runs are
+       fed over their whole supply pins, not yet at the planned points
    * - 9
      - The 512-bit window bus can only run east and west on M6 (M7 is
        vertical), taking a band of about 55 um of M6 over the partitions, where
@@ -138,7 +141,8 @@ and the top's trial global route exist, and the rest are not yet run.
        the top's M6 crossings.
      - the top's global-route congestion map, sign-off ir of the partition
        with those feed points
-     - congestion map at placement only, ir not yet run
+     - the top routed with 0 DRC markers; the partition's ir passed (0.40%)
+       fed over its whole pins, not yet at the M6 crossings
    * - 10
      - A partition of 75 x 105 um also holds its nine SRAMs, so at about
        3,700 um2 of cells its utilization is 54 to 59%, not 48%.
@@ -218,3 +222,16 @@ and the top's trial global route exist, and the rest are not yet run.
      - ``first_write`` (the sweep again with the toggle at 0 and at 1), the
        bench's check of the first ``ld_ready`` after every core reset
      - passed. Fails with the last toggle seen reset to 0
+   * - 16
+     - The top's IR drop run sees each partition only as a block whose timing
+       view carries no power. The four partitions, with 36 of the 44 SRAMs,
+       would then draw nothing from the top's grid, the top would pass on its
+       own cells and line buffer alone, and the partitions' own runs, fed at
+       their pins, never see the top's share.
+     - serious, IR target
+     - The top's configuration loads each partition with the power that its
+       own sign-off run measured (67.97 mW, cells and macros), and the top's
+       run reports the total.
+     - sign-off power and ir of the top
+     - the first top run drew 74.4 mW in all; with the partitions loaded,
+       347 mW and 4.24% of drop on VDD, a miss that stays open
