@@ -114,7 +114,7 @@ full pass, recorded in the run records.
        reroutes.
      - the trial pin move on revision A's placed top, with cells added and
        moved counted by the frozen check
-     - trial run: 145 cells added and none moved, by the trial's own count;
+     - trial run: 127 cells added and none moved, by the trial's own count;
        the frozen check waits for revision B's configuration
    * - 8
      - The eight 64x64 macros draw 12.8 mW in about 110 x 55 um, about

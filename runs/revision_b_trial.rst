@@ -25,13 +25,20 @@ legalizes, and counts what changed.
      - 145
      - 0
      - 299.6 ps before, 215.0 ps after
+   * - The same on the placed top of commit 9d14d64
+     - 127
+     - 0
+     - 292.4 ps before, 211.6 ps after
 
 The first run also repaired setup, which lifted the whole top from +13.7 to
 +45.7 ps and counted cells on paths that the move does not touch. The trial
-now repairs only the limits. The 145 buffers sit on the longer wires to the new
-pins, well under the 570 cells (3% of the top) that revision B may add, and no
-cell of revision A moves. The slack is taken with revision A's budgets. B's
-budgets take 93 ps from the sector inputs and 94 ps from writeback, so the
-215 ps that remain on the sector paths cover the first of these. The count
-comes from the trial's own report. Sign-off's frozen check has not yet been run
-on it, because revision B's configuration does not exist yet.
+now repairs only the limits. The last run is on the top whose output ports all
+have buffers; its placement reads -84.1 ps at the slow corner with ideal clocks
+on two line table paths, which the clock tree stage closes. The buffers that
+the move adds sit on the longer wires to the new pins, well under the 570 cells
+(3% of the top) that revision B may add, and no cell of revision A moves. The
+slack is taken with revision A's budgets. B's budgets take 93 ps from the
+sector inputs and 94 ps from writeback, and the 211.6 ps that remain on the
+sector paths cover the first. The count comes from the trial's own report.
+Sign-off's frozen check has not been run on it, because revision B's
+configuration does not exist yet.

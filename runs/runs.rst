@@ -205,14 +205,46 @@ real ports, partitions and macros and rough logic.
      -
      -
    * - Revision B pin move on the placed top
-     - Placement; 145 cells added, none moved
+     - Placement; 145 cells added, none moved (127 on the top of commit 9d14d64, at -84.1 ps placed)
      - 13.7
      - 0
      -
      -
      -
      -
+   * - Partition, whole sign-off run with --record (layout of commit 6c5eb4f)
+     - Sign-off: SIGNOFF PASS, 27 checks
+     - 40.7
+     - 0
+     - 7.9
+     -
+     - 0
+     - 3,560
+   * - Top, M8 every 6 um, partitions' clock pins balanced
+     - Finished, extracted, GDS; flat skew 73.9 ps
+     - 35.1
+     - 0
+     - 2.7
+     -
+     - 0
+     - 6,925
+   * - Top, repair on the extracted routes
+     - Finished, extracted, GDS
+     - 46.5
+     - 0
+     - 9.9
+     -
+     - 0
+     - 7,004
+   * - Top, output port buffers (layout of commit 9d14d64)
+     - Finished, extracted, GDS; flat skew 68.7 ps
+     - 32.0
+     - 0
+     - 13.0
+     -
+     - 0
+     - 6,923
 
 The records beside this table explain the partition's first route, the congestion in
-the top's band, the partition's IR drop, the top's first route, flat timing and the
-trial of revision B's pin move.
+the top's band, the partition's IR drop, the top's first route, the top's first sign-off
+misses, flat timing and the trial of revision B's pin move.

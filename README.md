@@ -8,56 +8,58 @@ or zero-extended, back on a 1024-bit port. It is built as four identical hardene
 partitions (`lrc_part`, eight lanes each, 9 SRAMs) and a top (`lrc_top`, line
 tracking, memory ports, 8 SRAMs), 44 SRAMs in all.
 
-![Placed top: four partitions on the north edge, line buffer at the west/centre boundary](doc/img/lrc_top_placed.png)
+![Routed top: four partitions on the north edge, the line buffer and the band of top logic below them](doc/img/lrc_top_routed.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow
-through placement of both levels are in place; the partition is also routed to
-GDS. Its first whole sign-off run passed 21 checks and missed on static IR drop
-and on a stale GDS; drc and lvs then passed on the rebuilt GDS. The top has not
-been run whole yet.
+The design is **not signed off**. Both levels are routed to GDS, each has had a
+whole sign-off run, and flat timing, the scan shift, the four-state reset and
+the target checks pass. SIGNOFF_SUMMARY
+
+The RTL is frozen at commit `67cf1a9`. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures come from the commit that last changed the RTL, constraints or floorplan
-(`3932ce2`), with the runs named in the last column; runs are recorded in `runs/`.
+Figures come from the layouts of commit `6fd8b29` and the sign-off runs on them
+(`runs/signoff.csv`), unless the last column names another run. Runs are
+recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.067 GHz (0.937 ns) | partition placed +41.7 ps, routed and extracted +40.9 ps setup (slow) and +8.1 ps hold (fast), sign-off +62.6 ps setup and +7.4 ps hold on the earlier route; top placed +17.9 ps, TNS 0 (slow, 5% OCV, 28 ps uncertainty), 66 gcell edges over the adjusted capacity, all with free tracks | partition flow (`runs/part_first_route.rst`), top placement (`runs/top_placed_timing.rst`) |
-| Throughput | one fully coalesced 32-bit load per 2 cycles | 2.0 cycles per load (locked goal at most 2.0); 2.0 at 48 cycles of return latency | bench `+test=workload`, `+test=latency48` |
-| Return to writeback | at most 12 cycles | 9 cycles (locked goal at most 12) | bench `+test=workload` |
-| Cells | about 127,000, 27,000 per partition and 19,000 top | first synthesis: partition 18,584, top 34,009 at 48 lines; total 108,345, 15% under | synthesis (`make synth`) |
-| In-flight lines `LINES` | 32 planned, 24 to 48 accepted | 48, the value that brings the total nearest 127,000 | synthesis at 24, 32 and 48 lines |
-| Utilization | 48% per partition | 44.4% placed, 48.3% routed (cells, taps and buffers over core less macros); partition 70.4 x 123.1 um, die 302.8 x 184.7 um | partition flow |
-| Channels between partitions | at most 8 um | 4.32, 7.94 and 4.32 um | floorplan check on the placed top |
-| Clock skew, insertion | 100 ps, 595 ps | partition: 23.4 ps, 212 ps; top: not built yet | partition flow |
-| SLVT share | at most 28% of cells | partition 1.2%, top 1.8% at synthesis | synthesis |
-| Layers | partitions M1-M5, top M1-M7, M8-M9 power | held by the floorplan check at both levels | `scripts/check_floorplan.py` |
-| Scan | chains of at most 400 flops, clocks never mixed | partition 16 chains of 274 to 277 flops; top 24 own chains of 35 to 320, one on `ring_clk` | floorplan check |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28/30, 16/20; top 26/30, 20/20 | CI (`bash .ci/run`) |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 1.46% VDD, 1.34% VSS (miss); top not run | partition's first whole sign-off (`runs/part_first_signoff.rst`) |
-| Revision B | sector ports to the west third | not run | |
+| Clock `clk` | 1.067 GHz (0.937 ns) | TIMING_ROW | sign-off `slack`, flat timing (`runs/flat_timing.rst`) |
+| Throughput | one fully coalesced 32-bit load per 2 cycles | 2.0 cycles per load; 2.0 at 48 cycles of return latency | bench `+test=workload`, `+test=latency48` |
+| Return to writeback | at most 12 cycles | 9 cycles | bench `+test=workload` |
+| Cells | about 127,000 as placed | 147,407 placed (4 x 24,149 + 50,811), 16.1% over; 108,345 synthesized | `make targets` |
+| In-flight lines `LINES` | 32 planned, 24 to 48 accepted | 48 | synthesis at 24, 32 and 48 lines |
+| Utilization | 48% per partition | 48.5% (cells and taps over the core less macros), 54.1% by sign-off's rule (macros counted) | `make targets` |
+| Channels between partitions | at most 8 um | 4.32, 7.94 and 4.32 um | `make targets` |
+| Clock skew, insertion | 100 ps, 595 ps, over every register of both levels | 68.7 ps, 398.1 ps at the slow corner (partition alone 40.0 ps, 231.1 ps) | flat timing |
+| SLVT share | at most 28% of cells | partition 0.1%, top 0.2% | `make targets` |
+| Layers | partitions M1-M5, top M1-M7, M8-M9 power | held by sign-off's routing check and the floorplan check | sign-off `routing` |
+| Scan | every chain flushed | 16 chains in the partition, 88 at the top (64 through the partitions), all pass | `make scan-shift` |
+| Reset | no control output unknown after reset | 2 of 2 at the partition, 4 of 4 at the top | `make reset-x` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28/30, 16/20; top 26/30, 20/20 | sign-off `mutants`, in CI |
+| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | IR_ROW | sign-off `ir` (`runs/part_supply_grid.rst`) |
+| Power | reported | POWER_ROW | sign-off `power` |
+| Revision B | sector pins to the west third, at most about 570 cells | trial on the placed top: 127 cells added, none moved | `make revision-b-trial` (`runs/revision_b_trial.rst`) |
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`), integration notes and the line tracking protocol
-  models (`model/murphi/`, `make model`, outside CI).
-- RTL of both levels, the reference model and the self-checking testbench; the
-  bench passes in sign-off's bench check at both levels.
-- Constraints for the functional and shift modes of both levels.
-- Floorplan, macro placement, power grid, scan stitching and placement of both
-  levels; the partition routed to GDS with 0 router DRC markers, and its views.
-- The partition's first whole sign-off: timing, electrical, logic, bench,
-  coverage, mutants, gate simulation, placement, routing and power pass, and
-  drc and lvs pass on the rebuilt GDS.
+- Specification (`doc/spec.rst`), interface specification (`doc/interface.rst`),
+  review table with sixteen findings (`doc/design_review.rst`), integration
+  notes and the line tracking protocol models (`make model`, outside CI).
+- RTL of both levels, frozen; the reference model and the self-checking bench,
+  with coverage and mutants judged in CI.
+- Constraints of both modes at both levels; floorplan, power grid, scan, clock
+  tree, routing, fill and GDS at both levels; the partition's views for the top.
+- Flat timing, the scan shift simulation, the four-state reset simulation and
+  the target checks, each seen to fail on planted faults.
+- The partition's IR drop (0.40% against 0.5%) and the trial of revision B's
+  pin move.
 
 Open (each miss with its figure is in `signoff/pending`):
-- The partition's IR drop (1.46% against 0.5%); the top's whole sign-off run, flat timing, the own checks for scan
-  shift and four-state reset, clock tree, routing and IR drop of the top,
-  revision B.
-- Coverage in CI and RTL freeze.
+OPEN_LIST
 
 ## Building and testing
 
@@ -68,10 +70,13 @@ and equivalence tools, whose versions and roles are in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lint, bench and mutants at both levels, synthesis, the partition's flow through placement with the floorplan check and its faults, equivalence of the placed partition with its RTL, early sign-off of both levels |
+| `bash .ci/run` | the test command: lint, bench with mutants and coverage at both levels, synthesis, the partition's flow through placement with the floorplan check, its faults and the placement guards, equivalence of the placed partition with its RTL, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
-| `make flow` | both levels through the physical flow |
+| `make flow` | both levels to GDS, with the partition's views |
+| `make flat-timing`, `make targets` | flat timing of both levels, and the targets that sign-off does not measure |
+| `make scan-shift`, `make reset-x` | the gate simulations of the routed netlists |
+| `make revision-b-trial` | revision B's pin move tried on revision A's placed top |
 | `make model` | the protocol models (about 18 minutes) |
-| `make signoff` | every level from a clean checkout, then the sign-off command |
+| `make signoff` | every level from a clean checkout, the sign-off command at both levels, then the project's own checks and their fault cases |
 
 `build/` holds every generated file and is not committed.
