@@ -245,6 +245,16 @@ real ports, partitions and macros and rough logic.
      - 0
      - 6,923
 
+   * - Top, whole sign-off run with --record (layout of commit 9d14d64)
+     - Sign-off: SIGNOFF OPEN, 28 checks passed, ir open at 4.23%
+     - 45.2
+     - 0
+     - 12.9
+     -
+     - 0
+     - 6,707
+
 The records beside this table explain the partition's first route, the congestion in
 the top's band, the partition's IR drop, the top's first route, the top's first sign-off
-misses, flat timing and the trial of revision B's pin move.
+misses, the sign-off runs of the first full pass, flat timing and the trial of revision B's
+pin move.

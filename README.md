@@ -12,20 +12,24 @@ tracking, memory ports, 8 SRAMs), 44 SRAMs in all.
 
 The design is **not signed off**. Both levels are routed to GDS, each has had a
 whole sign-off run, and flat timing, the scan shift, the four-state reset and
-the target checks pass. SIGNOFF_SUMMARY
+the target checks pass. The partition's run gave SIGNOFF PASS with all 27 checks
+that apply. The top's gave SIGNOFF OPEN: 28 checks passed, and static IR drop
+missed (4.23% on VDD and 4.00% on VSS against 2.5%). Both runs are recorded in
+`runs/signoff_first_pass.rst` and `runs/signoff.csv`.
 
 The RTL is frozen at commit `67cf1a9`. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures come from the layouts of commit `6fd8b29` and the sign-off runs on them
-(`runs/signoff.csv`), unless the last column names another run. Runs are
+Figures come from the partition's layout of commit `6c5eb4f`, the top's of
+commit `9d14d64` and the sign-off runs on them (`runs/signoff.csv`), unless the
+last column names another run. Runs are
 recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.067 GHz (0.937 ns) | TIMING_ROW | sign-off `slack`, flat timing (`runs/flat_timing.rst`) |
+| Clock `clk` | 1.067 GHz (0.937 ns) | partition sign-off: +40.7 ps setup (slow), +7.9 ps hold (fast); top sign-off: +45.2 ps setup, +12.9 ps hold; flat over both levels: +32.0 ps setup, +8.1 ps hold between registers (5% OCV, 28 ps setup uncertainty) | sign-off `slack`, flat timing (`runs/flat_timing.rst`) |
 | Throughput | one fully coalesced 32-bit load per 2 cycles | 2.0 cycles per load; 2.0 at 48 cycles of return latency | bench `+test=workload`, `+test=latency48` |
 | Return to writeback | at most 12 cycles | 9 cycles | bench `+test=workload` |
 | Cells | about 127,000 as placed | 147,407 placed (4 x 24,149 + 50,811), 16.1% over; 108,345 synthesized | `make targets` |
@@ -39,8 +43,8 @@ recorded in `runs/`.
 | Reset | no control output unknown after reset | 2 of 2 at the partition, 4 of 4 at the top | `make reset-x` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | partition 28/30, 16/20; top 26/30, 20/20 | sign-off `mutants`, in CI |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | IR_ROW | sign-off `ir` (`runs/part_supply_grid.rst`) |
-| Power | reported | POWER_ROW | sign-off `power` |
+| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.40% VDD, 0.35% VSS (pass, fed over its M5 pins); top 4.23% VDD, 4.00% VSS (miss, fed over its M9 pins, with each partition drawing 67.97 mW) | sign-off `ir` (`runs/part_supply_grid.rst`) |
+| Power | reported | partition 67.97 mW; top 346.35 mW with its four partitions | sign-off `power` |
 | Revision B | sector pins to the west third, at most about 570 cells | trial on the placed top: 127 cells added, none moved | `make revision-b-trial` (`runs/revision_b_trial.rst`) |
 
 ## What is closed and what is open
@@ -59,7 +63,16 @@ Closed:
   pin move.
 
 Open (each miss with its figure is in `signoff/pending`):
-OPEN_LIST
+- The top's static IR drop (4.23% against 2.5%), worst at the line buffer's
+  SRAMs, which want the partition's cure: short M5 straps over each macro,
+  joined to the M6 straps above. The sign-off runs are fed over whole supply
+  pins, not yet at the bump pads and M6 crossings that the plan names.
+- The cell count is 16% over the specification's about 127,000 as placed.
+- Revision B itself: its configuration and the ECO. The trial of its pin move
+  on revision A's placed top added 127 cells and moved none.
+- `make signoff` from a clean checkout has not been run end to end. Each of its
+  parts (the flow, both sign-off runs, the own checks and their fault cases)
+  was run on this commit's scripts.
 
 ## Building and testing
 
