@@ -24,8 +24,7 @@ report, a review finding or a failing test, named in its commit message.
 
 Figures come from the partition's layout of commit `6c5eb4f`, the top's of
 commit `9d14d64` and the sign-off runs on them (`runs/signoff.csv`), unless the
-last column names another run. Runs are
-recorded in `runs/`.
+last column names another run. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,7 +65,11 @@ Open (each miss with its figure is in `signoff/pending`):
 - The top's static IR drop (4.23% against 2.5%), worst at the line buffer's
   SRAMs, which want the partition's cure: short M5 straps over each macro,
   joined to the M6 straps above. The sign-off runs are fed over whole supply
-  pins, not yet at the bump pads and M6 crossings that the plan names.
+  pins, not yet at the bump pads and M6 crossings that the plan names. Each
+  register file draws its Liberty's own power with the specification's 1.6 mW
+  (64x64) or 0.7 mW (32x46) added, 7.5 and 6.6 mW in the runs, where the
+  specification gives those figures as the macros' whole share; the limits are
+  left as they stand.
 - The cell count is 16% over the specification's about 127,000 as placed.
 - Revision B itself: its configuration and the ECO. The trial of its pin move
   on revision A's placed top added 127 cells and moved none.
