@@ -10,8 +10,9 @@ ir_drop_pct = 2.5                 # the top's share of 3% per rail; a partition 
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeregfile_64x64 = 1.6
+# No [power] macro_mw: sign-off adds it to a macro's own Liberty power, while the specification's
+# 1.6 mW per 64x64 and 0.7 mW per 32x46 register file are each macro's whole power. The drop is
+# judged at the Liberty's own power on the workload, which must stay at or above those figures.
 
 # Clocks: core 1.067 GHz, ring 100 MHz, scan shift 100 MHz
 [[timing.clock]]
@@ -72,3 +73,10 @@ max = 2.0
 [[goal]]
 figure = "bench_return_latency_cycles"
 max = 12
+
+# Outline: the row of four partitions at 48% utilization with channels of at most 8 um, and the
+# band below them (55,927 um2 in the first full pass, with partitions at 48.5%; a partition at
+# exactly 48% widens the row by about 3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 56500
