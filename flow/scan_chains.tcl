@@ -62,6 +62,15 @@ proc port_buffer {term} {
   return ""
 }
 
+# Gate for the own scan outputs at the top
+set gate_scan_out [expr {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE)}]
+if {$gate_scan_out} {
+  set and_gate [$db findMaster AND2x2_ASAP7_75t_L]
+  set scan_mode_net [[$block findBTerm scan_mode] getNet]
+  set scan_mode_buffer [port_buffer [$block findBTerm scan_mode]]
+  if {$scan_mode_buffer ne ""} { set scan_mode_net [[$scan_mode_buffer findITerm Y] getNet] }
+}
+
 # Own chains: scan outputs that a tie cell or nothing drives yet, behind their port buffers
 set chains {}
 foreach out [bus_bits scan_out] {
@@ -227,6 +236,19 @@ dict for {clock indexes} $plan {
       set out_buffer [odb::dbInst_create $block $buffer "scan_out_${index}_buffer"]
       [$out_buffer findITerm Y] connect $out_net
     }
+    # At the top, scan_mode gates the chain's end ahead of the port buffer, so that the own
+    # scan outputs hold 0 in functional mode, as the partitions' outputs do.
+    if {$gate_scan_out} {
+      set gate [odb::dbInst_create $block $and_gate "scan_out_${index}_gate"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect $scan_mode_net
+      set previous [odb::dbNet_create $block "scan_out_${index}_gated"]
+      [$gate findITerm Y] connect $previous
+      set box [[lindex $ordered end] getBBox]
+      $gate setLocation [$box xMin] [$box yMin]
+      $gate setPlacementStatus PLACED
+    }
+
     set tail [[$out_buffer findITerm A] getNet]
     [$out_buffer findITerm A] connect $previous
 

@@ -362,8 +362,26 @@ class Checker:
             master = components[instance]["master"]
             return master.startswith("BUF") or master.startswith("INV")
 
+        # Nets that carry scan_mode, through buffers from its port
+        mode_nets = set()
+        pending = [net for net, terms in self.design["nets"].items() if ("PIN", "scan_mode") in terms]
+        while pending:
+            net = pending.pop()
+            mode_nets.add(net)
+            for instance, pin in self.design["nets"].get(net, []):
+                if instance != "PIN" and pin == "A" and components[instance]["master"].startswith("BUF"):
+                    out = net_of(instance, "Y")
+                    if out and out not in mode_nets:
+                        pending.append(out)
+
+        def mode_gate(instance, pin):
+            """An AND2 whose other input is scan_mode passes the chain in shift."""
+            if not components[instance]["master"].startswith("AND2") or pin not in ("A", "B"):
+                return False
+            return net_of(instance, "B" if pin == "A" else "A") in mode_nets
+
         def reach(net, seen=None):
-            """Scan inputs and ports that a net reaches through buffers and inverters."""
+            """Scan inputs and ports that a net reaches through buffers, inverters and scan_mode gates."""
             found = []
             for instance, pin in self.design["nets"].get(net, []):
                 if instance == "PIN":
@@ -371,7 +389,7 @@ class Checker:
                         found.append(("PIN", pin))
                 elif pin == "SI":
                     found.append((instance, pin))
-                elif is_buffer(instance) and pin == "A":
+                elif (is_buffer(instance) and pin == "A") or mode_gate(instance, pin):
                     out = net_of(instance, "Y")
                     if out:
                         found.extend(reach(out))
