@@ -37,6 +37,17 @@ if {![info exists ::scan_free] || !$::scan_free} {
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Revision B budgets
+# The layout flow sets ::revision_b_budgets to build revision A against revision B's tighter
+# budgets on the writeback and sector return ports, so that B's pin move starts with their
+# slack. Sign-off times A at its own.
+set writeback_budget 375
+set return_budget 422
+if {[info exists ::revision_b_budgets] && $::revision_b_budgets} {
+    set writeback_budget 469
+    set return_budget 515
+}
+
 # Load request and lane slices
 set load_in [get_ports {ld_valid ld_tag[*] ld_addr[*] ld_size[*] ld_signed[*] ld_mask[*]}]
 set_input_delay {*}$core -max 422 $load_in
@@ -46,7 +57,7 @@ set_output_delay {*}$core -min 0 [get_ports ld_ready]
 
 # Writeback
 set writeback [get_ports {wb_valid wb_tag[*] wb_data[*] wb_fault[*]}]
-set_output_delay {*}$core -max 375 $writeback
+set_output_delay {*}$core -max $writeback_budget $writeback
 set_output_delay {*}$core -min 0 $writeback
 
 # Sector request
@@ -58,7 +69,7 @@ set_output_delay {*}$core -min 0 $request
 
 # Sector return
 set return [get_ports {sret_valid sret_tag[*] sret_sectors[*] sret_data[*]}]
-set_input_delay {*}$core -max 422 $return
+set_input_delay {*}$core -max $return_budget $return
 set_input_delay {*}$core -min 0 $return
 
 # Ring

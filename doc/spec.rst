@@ -591,7 +591,10 @@ The top gates both ends of the partitions' chains with ``scan_mode``
 (``scan_in[63:0]`` on the way in, ``scan_out[63:0]`` on the way out). In
 functional mode no path then runs across the die between the east-edge scan
 pins and the partitions, and ``scan_out[63:0]`` reads 0. The top's own chains
-(bits 64 to 87) are not gated.
+(bits 64 to 87) are gated the same way at their ends. The stitching puts an
+AND gate with ``scan_mode`` between each chain's last flop and its port buffer,
+so all 88 scan outputs read 0 in functional mode, which is also what the RTL's
+tie-off of the own bits gives.
 
 The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` and
 ``scan_mode`` at 1. The ``func`` mode has both at 0.
@@ -824,6 +827,32 @@ share the hard one. Our estimate for the top is about 1.7% with each bump fed
 over its pad's strap points, against about 3.6% with point feeds. The top is therefore
 fed at the pads' strap points and its M8 and M9 straps are widened over the
 line buffer. A partition's own drop is estimated near 0.2% (6.3 mW of macros).
+
+Both sign-off runs count the register files at their Liberty's own power on the
+workload, with nothing added, and the target checks hold each macro's power at
+or above the budget above. The two runs are fed so that every segment from bump
+to cell is counted in exactly one of them.
+
+* The top is fed at its bumps. Each rail has a bump every 50 um in both
+  directions, in rows centred on the die, one column over each regular M9
+  strap of the rail, 24 bumps a rail. A bump's 16 um pad feeds its strap at
+  points every 2 um under the pad. The partitions draw their current at their
+  supply pins.
+* A partition is fed only where the top's M6 straps cross its M5 stripes. Its
+  supply pins are drawn there and nowhere else, since the top's run draws a
+  pin's current at the middle of the pin. There is one M6 pair every 10.8 um,
+  with the VSS strap centred 5.4 um above the partition's lower edge, and one
+  more pair 7.2 um above the last, near the north edge.
+
+The feed points are generated from the routed DEFs by ``make power-sources``
+into ``signoff/lrc_part.sources.toml`` and ``signoff/lrc_top.sources.toml``, and
+``make power-sources-check`` fails when they no longer match the layouts or a
+partition's supply pin has no top strap of its net over it.
+
+Every register file gets pairs of short M5 straps every 0.432 um over its
+body, with a via on each of its M4 rails. In a partition the straps run on to
+the nearest feed row of their net above and below the macro, and at the top
+they are joined to every M6 strap of their net that crosses the macro.
 
 Vt mix
 ------

@@ -33,11 +33,14 @@ PART_ENV := FLOW_DIR=flow PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(THREADS) \
     NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
     MIN_ROUTING_LAYER=$(MIN_LAYER) MAX_ROUTING_LAYER=$(PART_MAX_LAYER)
 
+# The top is built to revision B's budgets on the writeback and sector return ports, which its
+# functional SDC applies when the flow asks for them.
 TOP_ENV := FLOW_DIR=flow PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(THREADS) \
     DESIGN_NAME=lrc_top RESULTS_DIR=$(TOP_PNR) REPORTS_DIR=$(TOP_PNR)/reports \
     NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
     MIN_ROUTING_LAYER=$(MIN_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
-    ADDITIONAL_LEFS=$(PART_PNR)/lrc_part.lef ADDITIONAL_LIBS=$(PART_PNR)/lrc_part_%CORNER%.lib
+    ADDITIONAL_LEFS=$(PART_PNR)/lrc_part.lef ADDITIONAL_LIBS=$(PART_PNR)/lrc_part_%CORNER%.lib \
+    REVISION_B_BUDGETS=1
 
 # One stage: $(1) level (PART or TOP), $(2) checkpoint name, $(3) script, $(4) inputs beside the
 # script and the previous checkpoint, $(5) further outputs, $(6) settings beside the level's. A
@@ -69,7 +72,7 @@ $(eval $(call pnr_stage,PART,8_grt,flow/grt.tcl,$(PART_PNR)/7_cts.odb $(ROUTE_CO
     $(ROUTE_SETTINGS) $(PART_ADJUSTMENTS) SLEW_MARGIN=0))
 $(eval $(call pnr_stage,PART,9_drt,flow/drt.tcl,$(PART_PNR)/8_grt.odb $(ROUTE_COMMON),,$(ROUTE_SETTINGS) ROUTED_REPAIR=0))
 $(eval $(call pnr_stage,PART,final,flow/finish.tcl,$(PART_PNR)/9_drt.odb $(ROUTE_COMMON),\
-    $(PART_PNR)/final.v $(PART_PNR)/final.spef,$(ROUTE_SETTINGS)))
+    $(PART_PNR)/final.v $(PART_PNR)/final.spef $(PART_PNR)/reports/final.rpt,$(ROUTE_SETTINGS)))
 
 # GDS of the finished layout with the cells' own, merged by KLayout. The register file macros
 # have no layout in the kit, and stay as their abstracts' empty cells.
@@ -110,7 +113,7 @@ $(eval $(call pnr_stage,TOP,1_floorplan,flow/lrc_top/floorplan.tcl,$(TOP_NETLIST
 $(eval $(call pnr_stage,TOP,2_scan_swap,flow/scan_swap.tcl,$(TOP_PNR)/1_floorplan.odb))
 $(eval $(call pnr_stage,TOP,3_macros,flow/lrc_top/macros.tcl,$(TOP_PNR)/2_scan_swap.odb))
 $(eval $(call pnr_stage,TOP,4_pdn,flow/lrc_top/pdn.tcl,$(TOP_PNR)/3_macros.odb))
-$(eval $(call pnr_stage,TOP,5_scan_chains,flow/scan_chains.tcl,$(TOP_PNR)/4_pdn.odb))
+$(eval $(call pnr_stage,TOP,5_scan_chains,flow/scan_chains.tcl,$(TOP_PNR)/4_pdn.odb,,SCAN_OUT_GATE=1))
 $(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb,$(TOP_PNR)/6_place.v,\
     $(TOP_ADJUSTMENTS)))
 
@@ -123,8 +126,10 @@ $(eval $(call pnr_stage,TOP,7_cts,flow/cts.tcl,$(TOP_PNR)/6_place.odb $(TOP_ROUT
 # corner, where the flow's own extraction read +4.8 ps. With 20 ps of hold kept on the global
 # routes, the sector return ports' hold paths still lost 15 ps in detailed routing, so the top
 # repairs hold and slew once more on its extracted routes, keeping 10 ps and 10%.
+# Setup at the top came out of detailed routing up to 38 ps worse than on the global routes, so
+# the top repairs setup there to a 30 ps margin.
 $(eval $(call pnr_stage,TOP,8_grt,flow/grt.tcl,$(TOP_PNR)/7_cts.odb $(TOP_ROUTE_COMMON),,\
-    $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS) SLEW_MARGIN=10))
+    $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS) SLEW_MARGIN=10 SETUP_MARGIN=30))
 $(eval $(call pnr_stage,TOP,9_drt,flow/drt.tcl,$(TOP_PNR)/8_grt.odb $(TOP_ROUTE_COMMON),,\
     $(ROUTE_SETTINGS) ROUTED_REPAIR=1 SLEW_MARGIN=10))
 $(eval $(call pnr_stage,TOP,final,flow/finish.tcl,$(TOP_PNR)/9_drt.odb $(TOP_ROUTE_COMMON),\
@@ -224,3 +229,19 @@ FLOW_SIGNOFF_TARGETS := flow-part flow-top
 PART_LAST_NETLIST := $(PART_PNR)/6_place.v
 PART_PLACED_DEF := $(PART_PNR)/6_place.def
 PART_LIB := $(PART_PNR)/lrc_part_slow.lib
+
+# Supply feed points of each level's IR drop run, from its routed grid: the top at its bumps, the
+# partition where the top's M6 straps cross its stripes. The files are committed; the check
+# target fails when they differ from the layouts, or when a partition pin has no strap over it.
+power_sources = $(PYTHON) scripts/power_sources.py --level $(1) --def $(2) --source-name $(3) \
+    --out signoff/$(4).sources.toml $(5)
+POWER_SOURCE_TOP_ARGS := --part-lef $(PART_PNR)/lrc_part.lef
+
+.PHONY: power-sources power-sources-check
+power-sources: $(PART_PNR)/final.def $(TOP_PNR)/final.def $(PART_PNR)/lrc_part.lef
+	$(call power_sources,part,$(PART_PNR)/final.def,the partition's routed DEF,lrc_part)
+	$(call power_sources,top,$(TOP_PNR)/final.def,the top's routed DEF,lrc_top,$(POWER_SOURCE_TOP_ARGS))
+
+power-sources-check: $(PART_PNR)/final.def $(TOP_PNR)/final.def $(PART_PNR)/lrc_part.lef
+	$(call power_sources,part,$(PART_PNR)/final.def,the partition's routed DEF,lrc_part,--check)
+	$(call power_sources,top,$(TOP_PNR)/final.def,the top's routed DEF,lrc_top,$(POWER_SOURCE_TOP_ARGS) --check)

@@ -1,6 +1,7 @@
 # Libraries, parasitics and procedures that every stage uses
 
 set platform $::env(PLATFORM_DIR)
+set ::revision_b_budgets [expr {[info exists ::env(REVISION_B_BUDGETS)] && $::env(REVISION_B_BUDGETS)}]
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
 set_thread_count $::env(NUM_CORES)

@@ -1,5 +1,6 @@
 # Load return and coalescing unit, partition
-include = "signoff/lrc_part.limits.toml"
+# The feed points of the IR drop run are generated from the routed grid (make power-sources).
+include = ["signoff/lrc_part.limits.toml", "signoff/lrc_part.sources.toml"]
 design = "designs/lrc_part.json"
 
 [vars]

@@ -1,5 +1,6 @@
 # Load return and coalescing unit, top level
-include = "signoff/lrc_top.limits.toml"
+# The feed points of the IR drop run are generated from the routed grid (make power-sources).
+include = ["signoff/lrc_top.limits.toml", "signoff/lrc_top.sources.toml"]
 design = "designs/lrc_top.json"
 
 [vars]
@@ -81,7 +82,7 @@ files = ["model/lrc_ref.sv", "tb/lrc_tb.sv"]
 defines = { LRC_LINES = "32" }
 plusargs = ["+test=full", "+test=mixed +seed=32"]
 
-# Each partition draws what its own sign-off run measured on the workload (power_mw, 67.97 mW),
+# Each partition draws what its own sign-off run measured on the workload (power_mw, 61.59 mW),
 # cells and macros together; its timing view carries no power.
 [power]
-macro_mw.lrc_part = 67.97
+macro_mw.lrc_part = 61.59

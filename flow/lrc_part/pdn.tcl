@@ -7,9 +7,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M5 that are also the partition's supply pins. The top's M6
-# straps cross these stripes, and they are the only points where the partition is fed.
-define_pdn_grid -name core -voltage_domains CORE -pins M5
+# Rails on M1 and M2 and straps on M5. The supply pins are drawn below, where the top's M6
+# straps cross these stripes.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
@@ -22,11 +22,30 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Each SRAM draws about 6.6 mW through eleven M4 rails per supply, and with only the one or two
-# core straps that cross it, each rail's current went through a single two-cut via: 1.5% of drop
-# at the SRAM. Five more pairs of short M5 straps over each macro, clear of its pin edge, share
-# that current.
+# Feed rows: the top's M6 strap pairs cross the stripes with the VSS strap centred 5.4 um above
+# the partition's lower edge and every 10.8 um after, VDD one strap pitch above it, and one more
+# pair near the north edge, where the writeback band's stripe ends were otherwise fed from 10 um
+# away. The partition is fed only there.
 set block [ord::get_db_block]
+set m6_width 288
+set m6_pitch 384
+set feed_rows {}
+for {set y 5400} {$y + $m6_pitch + $m6_width < [[$block getDieArea] yMax]} {incr y 10800} {
+  lappend feed_rows $y
+}
+lappend feed_rows [expr {[lindex $feed_rows end] + 7200}]
+set feeds {VDD {} VSS {}}
+foreach y $feed_rows {
+  dict lappend feeds VSS [list [expr {$y - $m6_width / 2}] [expr {$y + $m6_width / 2}]]
+  dict lappend feeds VDD [list [expr {$y + $m6_pitch - $m6_width / 2}] [expr {$y + $m6_pitch + $m6_width / 2}]]
+}
+
+# Each SRAM draws about 6 mW through eleven M4 rails per supply, and the IR drop run draws each
+# rail's current at the middle of the macro. With only the one or two core straps that cross a
+# macro, that current went through a single two-cut via. Pairs of 0.24 um M5 straps cover each
+# macro at a 0.624 um pitch, the middle pair one on each side of the macro's centre line, with
+# two vias (four cuts) on every rail they cross. Each strap runs on to the nearest feed row of
+# its net below and above the macro, so that it is fed directly.
 set via_names {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -37,53 +56,85 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-proc strap_clear {block layer x_low x_high y_low y_high} {
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
+
+# A strap is clear when no supply wire of the other net comes within the spacing and no wire
+# of its own net overlaps it, except one of the same column.
+proc strap_clear {block layer net_name x_low x_high y_low y_high} {
+  foreach other {VDD VSS} {
+    foreach swire [[$block findNet $other] getSWires] {
       foreach sbox [$swire getWires] {
         if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} { continue }
-        if {[$sbox xMax] + 72 > $x_low && [$sbox xMin] - 72 < $x_high && [$sbox yMax] > $y_low && [$sbox yMin] < $y_high} {
-          return 0
-        }
+        if {[$sbox yMax] <= $y_low || [$sbox yMin] >= $y_high} { continue }
+        if {$other eq $net_name && [$sbox xMin] == $x_low && [$sbox xMax] == $x_high} { continue }
+        if {[$sbox xMax] + 72 > $x_low && [$sbox xMin] - 72 < $x_high} { return 0 }
       }
     }
   }
   return 1
 }
+proc strap_ends {rows low high} {
+  set bottom $low
+  set top $high
+  foreach row $rows {
+    lassign $row row_low row_high
+    if {$row_low <= $low} { set bottom $row_low }
+  }
+  foreach row [lreverse $rows] {
+    lassign $row row_low row_high
+    if {$row_high >= $high} { set top $row_high }
+  }
+  return [list $bottom $top]
+}
 set m5 [[ord::get_db_tech] findLayer M5]
-set width 120
-set pair_pitch 864
+set width 240
+set gap 72
+set pair_pitch [expr {2 * ($width + $gap)}]
 set added 0
 foreach inst [$block getInsts] {
   if {![string match fakeregfile* [[$inst getMaster] getName]]} { continue }
   set box [$inst getBBox]
-  # pins on the west edge, or on the east edge when the macro is flipped
-  set pin_side [expr {[$inst getOrient] eq "MY" ? "east" : "west"}]
+  set pin_side [expr {[$inst getOrient] in {MY FN} ? "east" : "west"}]
   set low [expr {[$box xMin] + ($pin_side eq "west" ? 1000 : 300)}]
   set high [expr {[$box xMax] - ($pin_side eq "east" ? 1000 : 300)}]
-  for {set x $low} {$x + 2 * $width + 72 <= $high} {incr x $pair_pitch} {
-    if {![strap_clear $block $m5 $x [expr {$x + 2 * $width + 72}] [$box yMin] [$box yMax]]} { continue }
-    foreach net_name {VDD VSS} offset [list 0 [expr {$width + 72}]] {
-      set net [$block findNet $net_name]
-      set swire [lindex [$net getSWires] 0]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set ends {}
+  foreach net_name {VDD VSS} {
+    dict set ends $net_name [strap_ends [dict get $feeds $net_name] [$box yMin] [$box yMax]]
+  }
+
+  # Pair origins outward from the centre line
+  set first [expr {$centre - $gap / 2 - $width}]
+  set origins {}
+  for {set x $first} {$x >= $low} {incr x -$pair_pitch} { lappend origins $x }
+  for {set x [expr {$first + $pair_pitch}]} {$x + 2 * $width + $gap <= $high} {incr x $pair_pitch} { lappend origins $x }
+
+  foreach x $origins {
+    if {$x + 2 * $width + $gap > $high} { continue }
+    foreach net_name {VDD VSS} offset [list 0 [expr {$width + $gap}]] {
       set left [expr {$x + $offset}]
-      odb::dbSBox_create $swire $m5 $left [$box yMin] [expr {$left + $width}] [$box yMax] STRIPE
-      set iterm [$inst findITerm $net_name]
-      foreach mpin [[$iterm getMTerm] getMPins] {
+      lassign [dict get $ends $net_name] bottom top
+      if {![strap_clear $block $m5 $net_name $left [expr {$left + $width}] $bottom $top]} { continue }
+      set swire [lindex [[$block findNet $net_name] getSWires] 0]
+      odb::dbSBox_create $swire $m5 $left $bottom [expr {$left + $width}] $top STRIPE
+      set middle [expr {$left + $width / 2}]
+      foreach mpin [[[$inst findITerm $net_name] getMTerm] getMPins] {
         foreach shape [$mpin getGeometry] {
-          set rail_low [expr {[$box yMin] + [$shape yMin]}]
-          set rail_high [expr {[$box yMin] + [$shape yMax]}]
-          odb::dbSBox_create $swire [dict get $via_names $net_name] [expr {$left + $width / 2}] \
-              [expr {($rail_low + $rail_high) / 2}] STRIPE
+          set rail [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+          foreach shift {-58 58} {
+            odb::dbSBox_create $swire [dict get $via_names $net_name] [expr {$middle + $shift}] $rail STRIPE
+          }
         }
       }
+      incr added
     }
-    incr added
   }
 }
-puts "SRAM straps: $added pairs"
+puts "SRAM straps: $added"
 
-# Every M5 strap is a supply pin.
+# Supply pins where a feed row of the same net crosses an M5 strap. The top's abstract draws a
+# pin's current at the middle of its shape, so pins the length of a stripe would bring a whole
+# stripe's current down through one via.
+set pins 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set port [$block findBTerm $net_name]
@@ -92,15 +143,22 @@ foreach net_name {VDD VSS} {
     $port setSigType [$net getSigType]
     $port setIoType INOUT
   }
+  $port setSpecial
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia] || [$sbox getTechLayer] ne $m5} { continue }
-      set pin [odb::dbBPin_create $port]
-      odb::dbBox_create $pin $m5 [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
-      $pin setPlacementStatus FIRM
+      foreach row [dict get $feeds $net_name] {
+        lassign $row row_low row_high
+        if {$row_low < [$sbox yMin] || $row_high > [$sbox yMax]} { continue }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin $m5 [$sbox xMin] $row_low [$sbox xMax] $row_high
+        $pin setPlacementStatus FIRM
+        incr pins
+      }
     }
   }
 }
+puts "supply pins: $pins at [llength $feed_rows] feed rows"
 
 write_db $results/4_pdn.odb
 write_def $results/4_pdn.def

@@ -48,6 +48,23 @@ foreach {layer low high} [list M9 [expr {$lb_left - $core_left}] [expr {$lb_righ
   add_pdn_stripe -grid core -layer $layer -width 2.0 -pitch 50.0 -offset $first -number_of_straps $count
 }
 
+# One more M6 pair at each partition feed row off the 10.8 um pitch, found from the partition's
+# VSS pin shapes (the pair near its north edge).
+set partition_master [[ord::get_db] findMaster lrc_part]
+set extra_rows {}
+foreach mpin [[$partition_master findMTerm VSS] getMPins] {
+  foreach shape [$mpin getGeometry] {
+    set centre [expr {($part_bottom * $dbu + ([$shape yMin] + [$shape yMax]) / 2) / double($dbu)}]
+    set phase [expr {fmod($centre - $core_bottom - $m6_offset + 0.001, 10.8)}]
+    if {$phase > 0.01 && $centre ni $extra_rows} { lappend extra_rows $centre }
+  }
+}
+foreach centre $extra_rows {
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
+      -offset [expr {$centre - $core_bottom}] -number_of_straps 1
+}
+puts "extra M6 pairs at y [join $extra_rows {, }]"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -63,6 +80,81 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# Each line buffer macro draws about 7.5 mW through its M4 rails, and only one or two core
+# straps crossed each macro. Pairs of short M5 straps every 0.432 um over each macro, clear of
+# its pin edge, take the rails' current up to every M6 strap of their net that crosses the macro.
+proc block_via {block pattern} {
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [string match $pattern [[$sbox getBlockVia] getName]]} {
+          return [$sbox getBlockVia]
+        }
+      }
+    }
+  }
+  error "no supply via named $pattern"
+}
+proc strap_clear {block layer x_low x_high y_low y_high} {
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} { continue }
+        if {[$sbox xMax] + 72 > $x_low && [$sbox xMin] - 72 < $x_high && [$sbox yMax] > $y_low && [$sbox yMin] < $y_high} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+set via45 [block_via $block VIA45*]
+set via56 [block_via $block via5_6_120_288_*]
+set m5 [[ord::get_db_tech] findLayer M5]
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m6} {
+        dict lappend m6_straps $net_name [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+}
+set width 120
+set added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} { continue }
+  set box [$inst getBBox]
+  set pin_side [expr {[$inst getOrient] in {MY FN} ? "east" : "west"}]
+  set low [expr {[$box xMin] + ($pin_side eq "west" ? 1000 : 300)}]
+  set high [expr {[$box xMax] - ($pin_side eq "east" ? 1000 : 300)}]
+  for {set x $low} {$x + 2 * $width + 72 <= $high} {incr x 432} {
+    if {![strap_clear $block $m5 $x [expr {$x + 2 * $width + 72}] [$box yMin] [$box yMax]]} { continue }
+    foreach net_name {VDD VSS} offset [list 0 [expr {$width + 72}]] {
+      set swire [lindex [[$block findNet $net_name] getSWires] 0]
+      set left [expr {$x + $offset}]
+      set middle [expr {$left + $width / 2}]
+      odb::dbSBox_create $swire $m5 $left [$box yMin] [expr {$left + $width}] [$box yMax] STRIPE
+      foreach mpin [[[$inst findITerm $net_name] getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set rail [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+          odb::dbSBox_create $swire $via45 $middle $rail STRIPE
+        }
+      }
+      foreach strap [dict get $m6_straps $net_name] {
+        lassign $strap x0 y0 x1 y1
+        if {$x0 <= $left && $x1 >= $left + $width && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+          odb::dbSBox_create $swire $via56 $middle [expr {($y0 + $y1) / 2}] STRIPE
+        }
+      }
+    }
+    incr added
+  }
+}
+puts "line buffer straps: $added pairs"
 
 write_db $results/4_pdn.odb
 write_def $results/4_pdn.def
