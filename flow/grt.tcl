@@ -14,8 +14,11 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/8_grt_first_congestion.
 estimate_parasitics -global_routing
 
 # Repair on the routes, which the router then mends where cells moved
+# Hold first: the setup repair takes back every step that costs hold slack, so ends that
+# already miss hold on the routes would stop it.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_hold $scan_controls
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $scan_controls
 detailed_placement
