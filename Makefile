@@ -154,20 +154,23 @@ flat-timing-faults: $(FLAT_PART_INPUTS) $(PART_VIEWS) $(TOP_PNR)/6_place.odb scr
 
 # Targets from the final layouts; TARGETS_TOP_DEF=$(TOP_PNR)/6_place.def serves before the top is routed.
 TARGETS_TOP_DEF ?= $(TOP_PNR)/final.def
-targets_check = $(PYTHON) scripts/targets.py --part-def $(1) --top-def $(2) \
+PART_POWER := $(BUILD)/signoff/lrc_part/power/instances.tsv
+TOP_POWER := $(BUILD)/signoff/lrc_top/power/instances.tsv
+targets_check = $(PYTHON) scripts/targets.py --part-def $(1) --top-def $(2) --part-power $(3) --top-power $(4) \
     $(addprefix --lef ,$(CHECK_LEFS) $(PART_PNR)/lrc_part.lef) \
     --floorplan-check $(call check_floorplan,top,$(2),$(PART_PNR)/lrc_part.lef,$(TOP_MAX_LAYER))
 
 targets: $(PART_PNR)/final.def $(TARGETS_TOP_DEF) $(PART_PNR)/lrc_part.lef
 	mkdir -p $(FLAT_DIR)
-	$(call targets_check,$(PART_PNR)/final.def,$(TARGETS_TOP_DEF)) > $(FLAT_DIR)/targets.txt \
+	$(call targets_check,$(PART_PNR)/final.def,$(TARGETS_TOP_DEF),$(PART_POWER),$(TOP_POWER)) > $(FLAT_DIR)/targets.txt \
 	    || { cat $(FLAT_DIR)/targets.txt; exit 1; }
 	cat $(FLAT_DIR)/targets.txt
 
 # Each fault case must make the target checks fail.
 targets-faults: $(PART_PNR)/final.def $(TOP_PNR)/6_place.def $(PART_PNR)/lrc_part.lef
 	$(PYTHON) tests/faults/run_target_faults.py --part-def $(PART_PNR)/final.def --top-def $(TOP_PNR)/6_place.def \
-	    --work $(FLAT_DIR)/target_faults -- $(call targets_check,{part_def},{top_def})
+	    --part-power $(PART_POWER) --top-power $(TOP_POWER) --work $(FLAT_DIR)/target_faults \
+	    -- $(call targets_check,{part_def},{top_def},{part_power},{top_power})
 
 .PHONY: flat-timing flat-timing-placed flat-timing-part flat-timing-faults targets targets-faults
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Targets that sign-off does not measure: utilization, Vt mix, cell and SRAM counts, channels."""
+"""Targets that sign-off does not measure: utilization, Vt mix, cell and SRAM counts, channels and
+the register files' power."""
 
 import argparse
 import re
@@ -10,6 +11,7 @@ sys.dont_write_bytecode = True
 from check_floorplan import CheckError, read_def, read_lef
 
 UTILIZATION_TARGET_PCT = 48.0
+UTILIZATION_TOLERANCE_PCT = 1.0
 MAX_SLVT_PCT = 28.0
 PLANNED_CELLS = 127000
 PLANNED_SRAMS = 44
@@ -17,6 +19,11 @@ MAX_CHANNEL_UM = 8.0
 PARTITION = "lrc_part"
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 CHANNEL = re.compile(r"^channel (u_part\d+) to (u_part\d+): ([\d.]+) um$")
+
+# Power of each register file that the IR drop budget takes, in mW
+REGISTER_FILE_MW = {"fakeregfile_64x64": 1.6, "fakeregfile_32x46": 0.7}
+POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+NUMBER = re.compile(r"-?\d+(\.\d*)?([eE][-+]?\d+)?")
 
 
 class Level:
@@ -29,6 +36,7 @@ class Level:
         self.cell_area = self.tap_area = self.block_area = 0.0
         self.srams = 0
         self.partitions = []
+        self.register_files = {}
         for instance, component in design["components"].items():
             master = macros.get(component["master"])
             if master is None:
@@ -40,6 +48,8 @@ class Level:
                     self.partitions.append(instance)
                 else:
                     self.srams += 1
+                if component["master"] in REGISTER_FILE_MW:
+                    self.register_files[instance.replace("\\", "")] = component["master"]
             elif master["class"] == "CORE" and master["subclass"] == "WELLTAP":
                 self.tap_area += area
             elif master["class"] == "CORE" and master["subclass"] != "SPACER":
@@ -58,6 +68,45 @@ class Level:
         width = max(row[0] + row[2] for row in rows) - min(row[0] for row in rows)
         height = bottoms[-1] - bottoms[0] + (bottoms[1] - bottoms[0])
         self.core_area = width * height
+
+
+def register_file_power(level, path):
+    """Lowest power of each register file kind that the level places, from sign-off's power file.
+    Returns the lines to print and the failures."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        return [], [f"{level.name}: cannot read power file {path}: {error}"]
+    if not lines or lines[0].split("\t") != POWER_HEADER:
+        return [], [f"{level.name}: {path} does not start with the header {' '.join(POWER_HEADER)}"]
+
+    powers = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(POWER_HEADER) or not all(NUMBER.fullmatch(field) for field in fields[2:]):
+            return [], [f"{level.name}: {path} line {number} cannot be read: {line[:120]}"]
+        if fields[1] in REGISTER_FILE_MW:
+            powers[fields[0]] = (fields[1], 1e3 * float(fields[-1]))
+
+    # Every placed register file must be in the file, under its own master.
+    report, failures = [], []
+    lost = [name for name, master in level.register_files.items() if powers.get(name, (None,))[0] != master]
+    if lost:
+        failures.append(f"{level.name}: {len(lost)} of {len(level.register_files)} placed register files are "
+                        f"not in {path}, such as {lost[0]}")
+    for kind in sorted(set(level.register_files.values())):
+        found = sorted((milliwatts, name) for name, (master, milliwatts) in powers.items() if master == kind)
+        if not found:
+            failures.append(f"{level.name}: no {kind} in {path}")
+            continue
+        milliwatts, name = found[0]
+        below = [entry for entry in found if entry[0] < REGISTER_FILE_MW[kind]]
+        report.append(f"register file power {level.name}: {kind} lowest {milliwatts:.3f} mW at {name}, "
+                      f"{len(found)} macros (budget {REGISTER_FILE_MW[kind]} mW each)")
+        if below:
+            failures.append(f"{level.name}: {kind} {name} draws {milliwatts:.3f} mW, under {REGISTER_FILE_MW[kind]} mW "
+                            f"({len(below)} of {len(found)} under)")
+    return report, failures
 
 
 def channels(command):
@@ -79,6 +128,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--part-def", required=True, help="the partition's final DEF")
     parser.add_argument("--top-def", required=True, help="the top's final DEF")
+    parser.add_argument("--part-power", required=True, help="sign-off's power/instances.tsv of the partition")
+    parser.add_argument("--top-power", required=True, help="sign-off's power/instances.tsv of the top")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, macro and partition LEFs")
     parser.add_argument("--floorplan-check", nargs=argparse.REMAINDER, required=True,
                         help="the floorplan check's command line for the top, last")
@@ -101,15 +152,22 @@ def main():
     if copies == 0:
         failures.append(f"the top holds no {PARTITION}")
 
-    # Utilization, reported only
+    # Utilization of the partition, judged by the plan's rule
     used = part.cell_area + part.tap_area + part.block_area
     utilization = 100.0 * used / part.core_area
     by_plan = 100.0 * (part.cell_area + part.tap_area) / (part.core_area - part.block_area)
-    print(f"utilization {PARTITION}: {utilization:.1f}% ({used:.0f} um2 of cells, taps and macros over "
-          f"{part.core_area:.0f} um2 of core), {utilization - UTILIZATION_TARGET_PCT:+.1f} points against the "
-          f"{UTILIZATION_TARGET_PCT:.0f}% target, which is reported and not judged")
+    lowest = UTILIZATION_TARGET_PCT - UTILIZATION_TOLERANCE_PCT
+    highest = UTILIZATION_TARGET_PCT + UTILIZATION_TOLERANCE_PCT
+    print(f"utilization {PARTITION}: {utilization:.1f}% of the core with the macros ({used:.0f} um2 of cells, "
+          f"taps and macros over {part.core_area:.0f} um2), reported only")
     print(f"utilization {PARTITION}: {by_plan:.1f}% by the plan's rule (cells and taps over the core less "
-          f"{part.block_area:.0f} um2 of macros), {by_plan - UTILIZATION_TARGET_PCT:+.1f} points")
+          f"{part.block_area:.0f} um2 of macros), {by_plan - UTILIZATION_TARGET_PCT:+.1f} points "
+          f"(limits {lowest:.1f}% to {highest:.1f}%)")
+    # Judged as printed, so that a partition shown at 47.0% passes.
+    if round(by_plan, 1) < lowest:
+        failures.append(f"utilization of {PARTITION} is {by_plan:.1f}%, under {lowest:.1f}%")
+    elif round(by_plan, 1) > highest:
+        failures.append(f"utilization of {PARTITION} is {by_plan:.1f}%, over {highest:.1f}%")
 
     # SLVT share at each level
     for level in (part, top):
@@ -127,6 +185,13 @@ def main():
     print(f"SRAMs: {copies} x {part.srams} + {top.srams} = {srams} (the plan has {PLANNED_SRAMS})")
     if srams != PLANNED_SRAMS:
         failures.append(f"{srams} SRAMs, the plan has {PLANNED_SRAMS}")
+
+    # Register files' power at each level
+    for level, path in ((part, args.part_power), (top, args.top_power)):
+        report, found = register_file_power(level, path)
+        for line in report:
+            print(line)
+        failures.extend(found)
 
     # Channels between partitions, as the floorplan check measures them
     try:
