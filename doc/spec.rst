@@ -1022,7 +1022,10 @@ pass for fresh data. Each run is one ``+test`` argument of the bench, built at
        window. The same follows with entry 1 and the first line a hit on a
        window that another load waits for, returned 4 to 19 cycles after the
        load is taken, which lets lanes 2 and 3 meet the merge too. The run
-       counts these meetings at the ports and fails without one of each kind
+       counts these meetings at the ports and fails without one of each kind.
+       Last, a load in each of the 32 load slots in turn takes one of its own
+       entries again for another line, so that a pending bit left set or set
+       in the wrong slot takes the other line's bytes
    * - ``release``
      - a load on both windows of a line, window 0 returned after 20 cycles and
        window 1 after 90, and a hit on window 0 0 to 63 cycles later, then hits
@@ -1030,8 +1033,9 @@ pass for fresh data. Each run is one ``+test`` argument of the bench, built at
    * - ``full``
      - entries and slots filled, hits with the slots full, hits on windows
        held in the lowest slots and in the upper half (only above 32 lines), a
-       miss stream with credits withheld for 50 of every 70 cycles, and a cap
-       one below ``LINES``
+       miss stream with credits withheld for 50 of every 70 cycles, a cap
+       one below ``LINES``, and every entry filled and then released under a
+       cap of 2
    * - ``core_reset``
      - core resets in mid-traffic with stale returns, settings kept across a
        reset, the unit disabled across a reset, both resets together, a credit
@@ -1058,9 +1062,10 @@ The random runs also measure the most lines in flight before and after their
 traffic, so that an entry that is never freed shows. The same bench runs as
 extra benches at 24 lines (``stride``, ``full`` and ``mixed``) and at 32 lines
 (``full`` and ``mixed``). The steps added to ``credits``, ``stride``,
-``core_reset`` and ``first_write`` also run alone as ``credit_count``,
-``pending_row``, ``stale_return`` and ``toggle_reset``, while sign-off's bench
-check, which takes at most twelve runs, reaches them through the four runs.
+``core_reset``, ``first_write`` and ``full`` also run alone as
+``credit_count``, ``pending_row``, ``slot_reuse``, ``stale_return``,
+``toggle_reset`` and ``entry_return``, while sign-off's bench check, which
+takes at most twelve runs, reaches them through the five runs.
 The tracking protocol is model-checked as described
 in section Line tracking protocol. Each finding of the design review has a
 test or run, listed with its status in the design review.

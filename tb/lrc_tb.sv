@@ -1915,6 +1915,118 @@ module lrc_tb;
     assert (meetings > 0) else fail("no merge of a hit read a metadata row at the edge of a write to it");
   endtask
 
+  // Each load slot in turn takes a load whose lanes all straddle the two windows of line A, but
+  // for lane 1 on line B and lane 2 on line C. Loads on a held line H fill the lower slots and
+  // keep one entry, and the cap leaves room for two lines more (a cap of 2 in slot 0, below
+  // which there is no such load), so C starts only when A's entry is free and takes it again.
+  // The next load's leader then writes every lane while C is still outstanding, except in slot
+  // 31, where the next load has no slot until this one retires. A lane of A that stayed pending
+  // in its slot's row, or was set pending by another slot's write, would take C's bytes.
+  task automatic slot_reuse_steps();
+    lrc_load_t   load;
+    logic [40:0] held_line;
+    logic [40:0] lines [4];
+    logic [41:0] window;
+    int          latencies [4];
+    int          formed;
+    bit          ordered;
+    latencies = '{10, 30, 80, 10};
+    formed = 0;
+    wait_idle("traffic before the slot sweep");
+    set_memory(10, 10, 1'b0, 0);
+    set_credits(CREDIT_ALWAYS, 100);
+    for (int slot = 0; slot < 32; slot++) begin
+      if (slot < 2) begin
+        cap_limit = 2 + slot;
+        ring_write(1, cap_limit);
+      end
+      held_line = random_line();
+      return_held[{held_line, 1'b0}] = 1'b1;
+      for (int i = 0; i < slot; i++) begin
+        load = '0;
+        set_lane(load, 0, {held_line, 7'(4 * (i % 16))}, 2'd2, 1'b0, 1'b1);
+        load_queue.push_back(load);
+      end
+
+      latency_of.delete();
+      for (int k = 0; k < 4; k++) begin
+        lines[k] = random_line();
+        latency_of[{lines[k], 1'b0}] = latencies[k];
+        latency_of[{lines[k], 1'b1}] = latencies[k];
+      end
+      load = '0;
+      for (int lane = 0; lane < LANES; lane++)
+        set_lane(load, lane, {lines[0], 7'(61 + lane % 3)}, 2'd2, below(2) == 1, 1'b1);
+      set_lane(load, 1, {lines[1], 7'd62}, 2'd2, 1'b1, 1'b1);
+      set_lane(load, 2, {lines[2], 7'd62}, 2'd2, 1'b1, 1'b1);
+      load_queue.push_back(load);
+      load = '0;
+      for (int lane = 0; lane < LANES; lane++)
+        set_lane(load, lane, {lines[3], 7'(61 + lane % 3)}, 2'd2, below(2) == 1, 1'b1);
+      load_queue.push_back(load);
+      wait_writebacks(slot < 31 ? 2 : 1);
+      return_held.delete({held_line, 1'b0});
+      wait_idle($sformatf("load in slot %0d that takes its own entry again", slot));
+
+      // C is requested after A has returned and before B has, and the next load's line
+      // before C returns.
+      ordered = 1'b1;
+      for (int w = 0; w < 2; w++) begin
+        window = {lines[2], 1'(w)};
+        if (request_cycle_of[window] <= return_cycle_of[{lines[0], 1'(w)}] ||
+            request_cycle_of[window] >= return_cycle_of[{lines[1], 1'(w)}])
+          ordered = 1'b0;
+        if (slot < 31 && request_cycle_of[{lines[3], 1'(w)}] >= return_cycle_of[window])
+          ordered = 1'b0;
+      end
+      if (ordered)
+        formed++;
+    end
+    latency_of.delete();
+    cap_limit = MOST_LINES;
+    ring_write(1, 255);
+    $display("slot_reuse: %0d of 32 load slots saw a load take its own entry again", formed);
+    assert (formed == 32) else fail($sformatf("a load took its own entry again in only %0d of 32 load slots", formed));
+  endtask
+
+  // With the cap at its top, 50 lines in flight take every entry, the last of them by line
+  // LINES - 1 of the list. Once they have drained, lines 47 down to 23 come back in one load
+  // under a cap of 2, followed by two new lines, so that whichever of them took the last entry
+  // meets its line again with two more lines behind it. An entry left valid after its release
+  // would take that line as a hit that the cap does not count.
+  task automatic entry_return_steps();
+    lrc_load_t   load;
+    logic [40:0] lines [MOST_LINES + 2];
+    wait_idle("traffic before every entry is taken");
+    set_memory(2 * MOST_LINES + 40, 2 * MOST_LINES + 40, 1'b0, 0);
+    set_credits(CREDIT_ALWAYS, 100);
+    foreach (lines[i])
+      lines[i] = random_line();
+    for (int first = 0; first < MOST_LINES + 2; first += LANES) begin
+      load = '0;
+      for (int lane = 0; lane < LANES && first + lane < MOST_LINES + 2; lane++)
+        set_lane(load, lane, {lines[first + lane], 7'(4 * lane)}, 2'd2, 1'b1, 1'b1);
+      load_queue.push_back(load);
+    end
+    peak_lines = 0;
+    wait_idle("every entry taken");
+    assert (peak_lines >= LEAST_LINES)
+      else fail($sformatf("only %0d lines in flight with every entry to fill", peak_lines));
+
+    ring_write(1, 2);
+    cap_limit = 2;
+    set_memory(30, 30, 1'b0, 0);
+    load = '0;
+    for (int lane = 0; lane <= MOST_LINES - LEAST_LINES; lane++)
+      set_lane(load, lane, {lines[MOST_LINES - 1 - lane], 7'(4 * lane)}, 2'd2, 1'b0, 1'b1);
+    for (int lane = MOST_LINES - LEAST_LINES + 1; lane < MOST_LINES - LEAST_LINES + 3; lane++)
+      set_lane(load, lane, {random_line(), 7'(4 * lane)}, 2'd2, 1'b0, 1'b1);
+    load_queue.push_back(load);
+    wait_idle("lines that took the last entries, again under a cap of 2");
+    cap_limit = MOST_LINES;
+    ring_write(1, 255);
+  endtask
+
   // A core reset alone with the ring stop's toggle standing at 0 or at 1, and a cap write that
   // the stop takes from 30 cycles before to 6 cycles after the end of the reset. After a ring
   // reset the toggle stands at 1, and each write flips it.
@@ -1965,7 +2077,8 @@ module lrc_tb;
     end
     $display("lrc_tb: test %s, seed %0d, LRC_LINES %0d, clk %0.3f ns", test_name, seed, LINES, clk_period_ns);
 
-    watchdog_cycles = (test_name == "first_write" || test_name == "toggle_reset") ? 25000 : (test_name == "settings" || test_name == "stride") ? 15000 : 10000;
+    watchdog_cycles = (test_name == "first_write" || test_name == "toggle_reset" || test_name == "stride") ? 25000 :
+                      (test_name == "settings") ? 15000 : 10000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     case (test_name)
       "workload": test_workload(40, "cycles_per_load");
@@ -1974,9 +2087,13 @@ module lrc_tb;
       "stride": begin
         test_stride();
         pending_row_steps();
+        slot_reuse_steps();
       end
       "release": test_release();
-      "full": test_full();
+      "full": begin
+        test_full();
+        entry_return_steps();
+      end
       "core_reset": begin
         test_core_reset();
         stale_return_steps();
@@ -1987,12 +2104,14 @@ module lrc_tb;
         test_first_write();
         toggle_reset_steps();
       end
-      "stale_return", "credit_count", "pending_row", "toggle_reset": begin
+      "stale_return", "credit_count", "pending_row", "slot_reuse", "entry_return", "toggle_reset": begin
         start_up();
         case (test_name)
           "stale_return": stale_return_steps();
           "credit_count": credit_count_steps();
           "pending_row": pending_row_steps();
+          "slot_reuse": slot_reuse_steps();
+          "entry_return": entry_return_steps();
           default: toggle_reset_steps();
         endcase
       end
