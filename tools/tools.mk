@@ -134,3 +134,42 @@ scan-shift-faults:
 
 reset-x-faults:
 	$(call sim_faults,reset,scripts/reset_x.py)
+
+# Equivalence of revision B's routed top with revision A's
+# Both sides are routed netlists of the same RTL, so they are compared register by register with the
+# scan controls free, and a chain that the ECO broke or reordered fails as well. The partitions and
+# the line buffer macros are boxes, compared at their pins. The stamp rule is in flow/revision_b.mk.
+EQ_REVB := $(EQ_DIR)/lrc_top_b
+
+$(EQ_REVB)/passed: $(EQ_DIR)/lrc_top_b.sum
+	rm -rf $(EQ_REVB)
+	mkdir -p $(EQ_REVB)/in
+	cp $(TOP_PNR)/final.v $(EQ_REVB)/in/revision_a.v
+	cp $(REVB_PNR)/final.v $(EQ_REVB)/in/revision_b.v
+	cp $(PART_PNR)/lrc_part_slow.lib $(EQ_REVB)/in/lrc_part.lib
+	{ echo "input_paths: ['in/revision_a.v', 'in/revision_b.v']"; \
+	  echo "verilog_design1_top: 'lrc_top'"; \
+	  echo "verilog_design2_top: 'lrc_top'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(SLOW_LIBS) $(TOP_MACRO_LIBS) in/lrc_part.lib)))]"; \
+	  echo "registers: paired"; \
+	  echo "mode: strict"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQ_REVB)/job.yaml
+	cd $$(realpath $(EQ_REVB)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	    || { status=$$?; tail -n 30 run.log; echo "equivalence check ended with $$status"; exit 1; }
+	tail -n 3 $(EQ_REVB)/run.log
+	touch $@
+
+# Scan shift and four-state reset of revision B's routed top. Its chains are revision A's.
+TOP_B_GATE_ARGS = --top lrc_top --netlist $(REVB_PNR)/final.v --partition-netlist $(PART_PNR)/final.v \
+    $(addprefix --model ,$(TOP_MODELS))
+
+scan-shift-b:
+	$(call gate_check,lrc_top_b/shift,scripts/scan/shift.py,$(TOP_B_GATE_ARGS) $(TOP_CHAIN_ARGS))
+
+reset-x-b:
+	$(call gate_check,lrc_top_b/reset,scripts/reset_x.py,$(TOP_B_GATE_ARGS))
