@@ -142,6 +142,11 @@ flat-timing: $(FLAT_PART_INPUTS) $(TOP_PNR)/final.v $(TOP_PNR)/final.spef
 flat-timing-placed: $(FLAT_PART_INPUTS) $(PART_VIEWS) $(FLAT_TOP_ODB)
 	$(call flat_timing,$(FLAT_PLACED_TOP),lrc_top,$(FLAT_DIR)/placed)
 
+# Revision B over both levels, with its own constraints
+FLAT_TOP_B := DESIGN_NAME=lrc_top TOP_NETLIST=$(REVB_PNR)/final.v TOP_SPEF=$(REVB_PNR)/final.spef
+flat-timing-b: $(FLAT_PART_INPUTS) $(REVB_PNR)/final.v $(REVB_PNR)/final.spef
+	$(call flat_timing,$(FLAT_TOP_B),lrc_top_b,$(FLAT_DIR)/lrc_top_b)
+
 # The partition alone, with its own constraints
 flat-timing-part: $(FLAT_PART_INPUTS)
 	$(call flat_timing,$(FLAT_PART),lrc_part,$(FLAT_DIR)/lrc_part)
@@ -172,10 +177,10 @@ targets-faults: $(PART_PNR)/final.def $(TOP_PNR)/6_place.def $(PART_PNR)/lrc_par
 	    --part-power $(PART_POWER) --top-power $(TOP_POWER) --work $(FLAT_DIR)/target_faults \
 	    -- $(call targets_check,{part_def},{top_def},{part_power},{top_power})
 
-.PHONY: flat-timing flat-timing-placed flat-timing-part flat-timing-faults targets targets-faults
+.PHONY: flat-timing flat-timing-b flat-timing-placed flat-timing-part flat-timing-faults targets targets-faults
 
 # Scan shift and four-state reset simulations of the routed netlists, recipes in tools/tools.mk
-.PHONY: scan-shift reset-x sim-faults
+.PHONY: scan-shift reset-x sim-faults scan-shift-b reset-x-b
 scan-shift: scan-shift-part scan-shift-top
 reset-x: reset-x-part reset-x-top
 sim-faults: scan-shift-faults reset-x-faults
@@ -185,12 +190,18 @@ ci: lint bench flow-ci eq early
 
 # Full sign-off, partition before top, outside CI
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := flat-timing targets scan-shift reset-x flat-timing-faults targets-faults sim-faults
+OWN_CHECKS := flat-timing targets scan-shift reset-x flat-timing-faults targets-faults sim-faults \
+    power-sources-check flat-timing-b scan-shift-b reset-x-b eq-revision-b
 
+# Both revisions of the top read the partition's run, so they start once it has ended, and run
+# side by side.
 signoff: $(if $(FLOW_SIGNOFF_TARGETS),$(FLOW_SIGNOFF_TARGETS),flow-missing)
 	status=0; \
 	$(SIGNOFF) run signoff/lrc_part.toml $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/lrc_top.toml $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/lrc_top.toml $(SIGNOFF_JOBS) > $(BUILD)/signoff_lrc_top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/lrc_top_b.toml $(SIGNOFF_JOBS) > $(BUILD)/signoff_lrc_top_b.log 2>&1 & top_b=$$!; \
+	wait $$top || status=1; cat $(BUILD)/signoff_lrc_top.log; \
+	wait $$top_b || status=1; cat $(BUILD)/signoff_lrc_top_b.log; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -235,3 +235,102 @@ full pass, recorded in the run records.
      - sign-off power and ir of the top
      - the first top run drew 74.4 mW in all; with the partitions loaded,
        347 mW and 4.24% of drop on VDD, a miss that stays open
+   * - 17
+     - Revision A's routed top, built at A's 422 ps and timed with B's 515 ps
+       on the sector return. A's hold repair put four hold cells (157 ps)
+       ahead of the port buffer of ``sret_tag[1]``, whose path to
+       ``u_line_table.return_lower[4]`` then misses setup by 10.4 ps before
+       any pin moves, and the ECO may neither remove nor resize A's cells.
+     - serious, revision B misses timing
+     - Revision A's layout flow repairs the ``sret_*`` and ``wb_*`` ports
+       against B's budgets, and sign-off times A at its own. B repairs setup,
+       hold and slew on its extracted routes.
+     - the first stage of the ECO, which times A's routed top with B's
+       budgets, and sign-off slack of B
+     - flow only: on the latest A built so, +34.1 ps before the move and
+       +26.0 ps in B; A at its own budgets gave B +1.7 ps
+   * - 18
+     - The sector pins moved to the west third in revision A's order. The
+       return's valid, tag and sector pins, whose paths have logic ahead of
+       their registers, then stand 83 um from the sector port fence instead of
+       3 um, and ``sret_tag[5]`` to ``u_line_table.return_upper[0]``, whose
+       register is clocked 47 ps ahead of the mean, misses setup by 18.7 ps
+       after B's repair.
+     - serious, revision B misses timing
+     - The pins stand as the mirror image of A's row about the fence, so that
+       each is about as far from the fence as in A and its wire about as long.
+     - the pin stage, which fails on a pin out of that order, and B's report
+       of the sector ports' slack
+     - flow only: +12.3 ps in the mirrored order on the same build of A
+   * - 19
+     - The ECO routes only the 573 sector nets and keeps every other wire of
+       A. All sector wires turn into the fence through the 2 um between the
+       last west line buffer macro's halo and the fence, since M1 to M4 are
+       blocked over the macros, and the detailed route ends with 178
+       violations between x = 80 and 95 um, and 282 after a second call.
+     - serious, revision B does not route
+     - Every signal net but the clock tree's is routed again from a new global
+       route, and the clock nets keep A's wires.
+     - the ECO's route and finishing stages, which fail on a DRC violation,
+       and sign-off routing and drc of B
+     - flow only: no violation on three builds of A, in 2 to 3 minutes of
+       detailed route
+   * - 20
+     - A repair of slew, load and fanout alone on B's new routes. On A built
+       at its own budgets, hold at ``u_line_buffer.return_data[408]`` from
+       ``sret_data[408]`` fails by 2.9 ps at the fast corner. On A built
+       against B's budgets, with the repair held to the sector nets, two pins
+       of other nets end 9% and 14% over the slew limit (``hold10547/A``).
+     - serious, hold and slew
+     - Setup, hold and slew are repaired on the extracted routes on any net
+       but the clock tree's, once in the functional mode and once with the
+       scan controls free, with every cell of A locked and dont_touch.
+     - the ECO's report at the finishing stage, sign-off slack and electrical
+       of B
+     - flow only: hold +11.0 ps or more and no limit broken, on three
+       builds of A
+   * - 21
+     - The 3% has no agreed base. Finding 7 took about 570 cells (3% of the
+       planned 19,000), the specification about 1,000 (3% of the synthesized
+       top), and the routed top has 50,811 placed cells, so the same ECO
+       passes or fails by the count chosen. Nor does the plan say whether a
+       resized or removed cell counts.
+     - moderate, revision B's limit
+     - Every added, removed, resized or moved cell counts against A's placed
+       cells at the same level, as sign-off's frozen and placement figures
+       give them. B's configuration holds this to 3% as the goal
+       ``changed_cells_pct``, and the ECO's last stage fails above it.
+     - sign-off frozen, placement and goals of B, and the ECO's own count
+     - passed on A built at its own budgets: 60 cells added, none moved,
+       0.12%
+   * - 22
+     - Sign-off's equiv and rtl checks hold ``scan_en`` and ``scan_mode`` at 0
+       (the ``[[inserted]]`` entry), so an ECO that broke or reordered a scan
+       chain would pass both.
+     - serious, scan
+     - B's routed netlist is proved equal to A's, register by register with
+       the scan controls free.
+     - ``make eq-revision-b``
+     - passed on three builds of A; a copy of B with the scan inputs of two
+       flops swapped fails
+   * - 23
+     - Sign-off's ``pins`` and ``pin_order`` items cannot be kept in B's
+       ``[frozen]`` table, because the sector pins move and ``clk`` and
+       ``rst_n`` change their rank among the south edge's pins. Nothing would
+       then notice another pin moved, or a sector pin out of its order.
+     - moderate, pins
+     - The ECO's pin stage compares every other pin's shapes with A's and the
+       sector pins' order and place, and fails on any difference.
+     - the pin stage
+     - passed: 573 pins moved, no fault
+   * - 24
+     - B's configuration cannot include A's locked limits, whose 375 ps and
+       422 ps port entries would bind first, so B's limits stand outside the
+       lock. Sign-off's lock check then passes on B with only a note that its
+       limits are its own, and a later edit of them would go unseen.
+     - moderate, revision B's sign-off
+     - B has its own limits file, A's with B's two budgets, to be locked
+       beside A's.
+     - sign-off lock of B
+     - open: the file is not locked yet; the early run of B passed lock, sdc,
+       constrained and exceptions with that note

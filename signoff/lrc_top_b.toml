@@ -1,0 +1,124 @@
+# Load return and coalescing unit, top level, revision B
+# The supply grid is revision A's, so the IR drop run takes A's feed points.
+include = ["signoff/lrc_top_b.limits.toml", "signoff/lrc_top.sources.toml"]
+design = "designs/lrc_top.json"
+
+[vars]
+layout = "build/pnr/lrc_top_b"
+start = "build/pnr/lrc_top"
+part = "build/pnr/lrc_part"
+
+# The RTL is revision A's, so is its synthesized netlist.
+[files]
+synth = "build/synth/lrc_top.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lrc_top_b_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lrc_top_b_shift.sdc"]
+
+# Revision A's routed top. Only the sector pins move and cells are only added, so the ports, the
+# logic, the clock tree, the place of every cell and the supply layers above the signal routing
+# stay as they were.
+[frozen]
+start = "$start/final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+
+# The partition, hardened and signed off on its own, with the views of its routed layout. Revision
+# B keeps them, and its GDS.
+[[macro]]
+name = "lrc_part"
+lef = "$part/lrc_part.lef"
+gds = "$part/final.gds"
+lib = { slow = "$part/lrc_part_slow.lib", typical = "$part/lrc_part_typical.lib", fast = "$part/lrc_part_fast.lib" }
+
+# Line buffer macros, and the partition's metadata and assembly macros: the kit's abstracts and its one
+# typical Liberty, with our own models
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["macros/fakeregfile_32x46.v"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.set_toggle"]
+reason = "the ring stop's settings toggle, taken into the core domain through lrc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.control", "u_ring_stop.cap"]
+reason = "the settings bus is held by the ring stop and captured by the core only on an edge of the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.resend_req"]
+reason = "the core's resend request, a level taken into the ring domain through lrc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "both resets are asynchronous at the pins and enter an lrc_sync in the domain that each one resets"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL ties the top's own scan_out bits to 0"
+
+# The same bench built at the low end of the accepted range of in-flight lines and at the planned
+# count; the design's own default is the high end, 48
+[[extra_bench]]
+top = "lrc_tb"
+files = ["model/lrc_ref.sv", "tb/lrc_tb.sv"]
+defines = { LRC_LINES = "24" }
+plusargs = ["+test=stride", "+test=full", "+test=mixed +seed=24"]
+
+[[extra_bench]]
+top = "lrc_tb"
+files = ["model/lrc_ref.sv", "tb/lrc_tb.sv"]
+defines = { LRC_LINES = "32" }
+plusargs = ["+test=full", "+test=mixed +seed=32"]
+
+# Each partition draws what its own sign-off run measured on the workload (power_mw, 61.56 mW),
+# cells and macros together; its timing view carries no power.
+[power]
+macro_mw.lrc_part = 61.56
+
+# Cells added, removed, resized or moved, as a share of revision A's placed cells, which the
+# specification holds to 3% at each level. Revision A's count is this layout's less what was
+# added and plus what was removed.
+[[goal]]
+figure = "changed_cells_pct"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 3.0
+
+# Hand-off views, committed in views/ and held equal to the ones that make handoff builds
+[[rebuilt]]
+committed = "views/lrc_top_b.lef"
+built = "build/handoff/lrc_top_b/lrc_top.lef"
+
+[[rebuilt]]
+committed = "views/lrc_top_b_slow.lib"
+built = "build/handoff/lrc_top_b/lrc_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/lrc_top_b_typical.lib"
+built = "build/handoff/lrc_top_b/lrc_top_typical.lib"
+
+[[rebuilt]]
+committed = "views/lrc_top_b_fast.lib"
+built = "build/handoff/lrc_top_b/lrc_top_fast.lib"
