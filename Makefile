@@ -194,12 +194,12 @@ OWN_CHECKS := flat-timing targets scan-shift reset-x flat-timing-faults targets-
     power-sources-check flat-timing-b scan-shift-b reset-x-b eq-revision-b
 
 # Both revisions of the top read the partition's run, so they start once it has ended, and run
-# side by side.
+# side by side. Each run records its figures in runs/signoff.csv, to be committed.
 signoff: $(if $(FLOW_SIGNOFF_TARGETS),$(FLOW_SIGNOFF_TARGETS),flow-missing)
 	status=0; \
-	$(SIGNOFF) run signoff/lrc_part.toml $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/lrc_top.toml $(SIGNOFF_JOBS) > $(BUILD)/signoff_lrc_top.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/lrc_top_b.toml $(SIGNOFF_JOBS) > $(BUILD)/signoff_lrc_top_b.log 2>&1 & top_b=$$!; \
+	$(SIGNOFF) run signoff/lrc_part.toml $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/lrc_top.toml $(SIGNOFF_JOBS) --record > $(BUILD)/signoff_lrc_top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/lrc_top_b.toml $(SIGNOFF_JOBS) --record > $(BUILD)/signoff_lrc_top_b.log 2>&1 & top_b=$$!; \
 	wait $$top || status=1; cat $(BUILD)/signoff_lrc_top.log; \
 	wait $$top_b || status=1; cat $(BUILD)/signoff_lrc_top_b.log; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \

@@ -3,9 +3,12 @@ Load return and coalescing unit: integration notes
 =========================================================
 
 The unit is delivered as one hardened block, ``lrc_top`` with its four
-partitions inside, of 302.8 x 184.7 um, in two revisions that differ only in
-where the sector request and return pins sit. These notes cover what the shader
-core top needs to place, connect and time it. The ports and their protocols are
+partitions inside, of 302.8 x 184.7 um. It comes in two revisions. Revision B
+moves the sector request and return pins from the centre third of the south
+edge to the west third, and gives the shader core more of the period on the
+sector return inputs and the writeback outputs. Everything else, the partitions
+included, is the same in both. These notes give what the shader core top needs
+to place, connect, feed and time the block. The ports and their protocols are
 specified in the interface specification.
 
 Clocks
@@ -22,18 +25,134 @@ Clocks
    * - ``clk``
      - 1.067 GHz (0.937 ns)
      - 10 ns
-     - south edge, centre
+     - south edge, x = 150.9 um
      - every register but the ring stop
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``clk``
      - 10 ns
-     - east edge
+     - east edge, y = 55.0 um
      - the ring stop only
 
-Inside the unit ``clk`` has at most 595 ps of insertion delay and 100 ps of
-skew to every register of both levels. The port budgets below assume that the
-shader core's registers on these paths are clocked at the same time as the
-unit's own registers.
+The specification allows ``clk`` at most 595 ps of insertion delay and 100 ps
+of skew inside the unit, over every register of both levels. The port budgets
+below count from the mean clock arrival at the unit's registers, so the shader
+core should balance its own registers on these paths to that mean. In practice
+its tree takes the ``clk`` pin as a sink with the mean insertion delay below as
+its latency.
+
+Insertion delay at the pins
+---------------------------
+
+The figures below are arrival times from the clock pin, with the pin driven by
+a ``BUFx4`` as in the constraints. The flat runs time the top's routed netlist
+with four copies of the routed partition and both levels' parasitics
+(``make flat-timing``). The top's final report counts the top's own registers
+only, and the partition's final report the partition alone at its ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 26 14 10 8 22
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Arrival (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Source
+   * - ``clk``
+     - slow
+     - all 24,995 registers of both levels
+     - 324.0 to 393.2
+     - 338.4
+     - 69.2
+     - ``build/flat/func_slow.rpt``
+   * - ``clk``
+     - fast
+     - all 24,995 registers of both levels
+     - 164.5 to 192.8
+     - 172.8
+     - 28.4
+     - ``build/flat/func_fast.rpt``
+   * - ``clk``
+     - slow
+     - the top's 7,359 registers
+     - 326.5 to 393.2
+     - 343.2
+     - 66.6
+     - ``build/pnr/lrc_top/reports/final.rpt``
+   * - ``clk``
+     - slow
+     - 88 SRAM clock pins
+     - 319.5 to 366.0
+     -
+     -
+     - ``build/flat/func_slow.rpt``
+   * - ``clk``
+     - fast
+     - 88 SRAM clock pins
+     - 163.6 to 184.3
+     -
+     -
+     - ``build/flat/func_fast.rpt``
+   * - ``ring_clk``
+     - slow
+     - 35 registers of the ring stop
+     - 38.1 to 39.4
+     - 38.9
+     - 1.3
+     - ``build/flat/func_slow.rpt``
+   * - ``ring_clk``
+     - fast
+     - 35 registers of the ring stop
+     - 17.8 to 19.2
+     - 18.6
+     - 1.4
+     - ``build/flat/func_fast.rpt``
+   * - partition ``clk``
+     - slow
+     - 4,409 registers of one partition
+     - 189.2 to 215.6
+     - 200.3
+     - 26.4
+     - ``build/pnr/lrc_part/reports/final.rpt``
+
+In the flat slow run the four partitions' means are 335.0, 337.3, 338.4 and
+335.0 ps against the top's 343.2 ps. The SRAM clock pins are clocked early on
+purpose, to cover the macros' hold time.
+
+The Liberty models carry the same delay as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin, which a timer uses in place of
+a tree inside the block. Their tables run over the input slew from 0 to 313 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``clk`` min (ps)
+     - ``clk`` max (ps)
+     - ``ring_clk`` min (ps)
+     - ``ring_clk`` max (ps)
+   * - ``views/lrc_top_slow.lib``
+     - 268.1 to 298.8
+     - 353.9 to 384.7
+     - 17.6 to 46.6
+     - 20.5 to 49.2
+   * - ``views/lrc_top_typical.lib``
+     - 201.2 to 221.9
+     - 256.6 to 277.3
+     - 13.4 to 32.8
+     - 16.1 to 35.0
+   * - ``views/lrc_top_fast.lib``
+     - 163.8 to 177.3
+     - 202.4 to 215.9
+     - 11.3 to 23.8
+     - 13.7 to 25.7
+   * - ``views/lrc_part_slow.lib``
+     - 154.2 to 186.3
+     - 195.0 to 227.1
+     -
+     -
 
 Resets and sequencing
 =====================
@@ -107,7 +226,10 @@ The budgets below are those of the functional mode. They are the external part
 of the period, as input and output delays on the unit's ports, counted from the
 mean clock arrival at the unit's registers. Each port is driven by a ``BUFx4``
 cell of the kit's LVT library and loaded with 5 fF. Minimum delays are 0. The
-setup uncertainty is 28 ps and the hold uncertainty 8 ps.
+setup uncertainty is 28 ps and the hold uncertainty 8 ps. The constraint files
+are ``constraints/lrc_top_func.sdc`` and ``lrc_top_shift.sdc`` for revision A
+and ``constraints/lrc_top_b_func.sdc`` and ``lrc_top_b_shift.sdc`` for
+revision B.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +272,18 @@ In the shift mode both clocks run at 10 ns, and every port has 4 ns against the
 clock of its domain. The paths from ``rst_n`` and ``ring_rst_n`` to their
 synchronizers are bounded by one core period.
 
+Revision A's layout is built to revision B's budgets on ``sret_*`` and
+``wb_*``, so that B's pin move starts with the slack it needs, while sign-off
+times A at its own. The partitions' budgets are derived from these in the
+specification, section Partition port budgets. They are the same in both
+revisions, because the partition's writeback budget already starts from B's
+469 ps.
+
 Pin placement
 =============
+
+Every signal pin is 0.024 um wide and 0.384 um deep, on M5 along the north and
+south edges and on M4 along the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -164,58 +296,277 @@ Pin placement
      - each lane's ``ld_addr``, ``ld_size``, ``ld_signed``, ``ld_mask``,
        ``wb_data`` and ``wb_fault`` above the partition that serves it (lanes
        0 to 7 at the west end), ``ld_valid``, ``ld_ready``, ``ld_tag``,
-       ``wb_valid`` and ``wb_tag`` over the centre channel
+       ``wb_valid`` and ``wb_tag`` over the centre channel (x = 148.5 to
+       154.1 um)
      - 2,739
    * - South
-     - ``sreq_*`` and ``sret_*`` in the centre third in revision A and the
-       west third in revision B, ``clk`` and ``rst_n`` at the centre
+     - ``sreq_*`` and ``sret_*`` in the centre third in revision A (x = 101.1
+       to 201.8 um) and the west third in revision B (x = 1.1 to 99.9 um),
+       ``clk`` and ``rst_n`` at the centre (x = 150.9 and 151.9 um)
      - 575
    * - East
-     - ``ring_*``, ``ring_clk`` and ``ring_rst_n``, with the test ports below
-       them
+     - ``ring_*``, ``ring_clk`` and ``ring_rst_n`` (y = 46.3 to 55.0 um), with
+       the test ports below them (y = 2.2 to 46.1 um)
      - 214
    * - West
      - none
      - 0
 
 The west third of the south edge holds no pin in revision A, so the shader
-core can plan for revision B's sector buses from the start.
+core can plan for revision B's sector buses from the start. The sector pins of
+both revisions, by name and order, are listed in section Revision B.
 
-Layers and supply
-=================
+Layers
+======
 
 The unit routes signals on M1 to M7 over its whole area, and its partitions use
-M1 to M5 inside. M8 and M9 carry only ``VDD`` and ``VSS``. The unit's supply
-pins are its M9 straps, which must be fed from the bumps above it in each rail
-at a 50 um pitch, with each bump over its pad's strap points. No shader core
-signal may route over the unit. The unit's own static IR drop is signed off at
-3% of the supply per rail, 2.5% in the top and 0.5% in a partition, with
-the feed at those points.
+M1 to M5 inside. M8 and M9 carry only ``VDD`` and ``VSS``. No shader core
+signal may route over the unit. The LEF abstract therefore closes every layer
+from M1 to M9 over the whole block, and the supply pins on M9 lie inside that
+obstruction. They are reached from above, through V9.
+
+Supply
+======
+
+Supply pins
+-----------
+
+Each rail has nine M9 straps over the full height of the block (y = 1.07 to
+183.61 um). Six are the regular grid, 1.6 um wide at a 50 um pitch. The other
+three are 2 um wide and stand in the gaps of the regular grid over the line
+buffer, which draws about 2 W/mm2. The x values below are strap centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Regular straps, 1.6 um (x in um)
+     - Line buffer straps, 2 um (x in um)
+   * - ``VDD``
+     - 30.54, 80.54, 130.54, 180.54, 230.54, 280.54
+     - 43.04, 93.04, 143.04
+   * - ``VSS``
+     - 5.54, 55.54, 105.54, 155.54, 205.54, 255.54
+     - 18.04, 68.04, 118.04
+
+Bumps
+-----
+
+The shader core's grid must meet the unit at its bumps. Each rail has a bump
+over each of its regular straps in four rows, every 50 um in both directions,
+24 bumps a rail. The rows are centred on the die, at y = 17.34, 67.34, 117.34
+and 167.34 um. A ``VDD`` bump therefore stands at x = 30.54 + 50k and a
+``VSS`` bump at x = 5.54 + 50k, for k = 0 to 5. Each bump has a 16 um pad,
+which meets its strap at points every 2 um along the pad (nine points, from
+8 um below the row to 8 um above it). The line buffer straps take no bump. The
+feed points are generated from the routed DEF into
+``signoff/lrc_top.sources.toml`` by ``make power-sources``.
+
+IR drop at the pins
+-------------------
+
+The unit's static IR drop is limited to 3% of the supply per rail, 2.5% in the
+top and 0.5% in a partition. The top's run takes every bump point at the full
+supply, so the drop in the package and in the shader core's bumps comes on top
+of the unit's share and must be budgeted by the shader core. The top's run
+draws each partition's current at the partition's supply pins, and the
+partition's own run takes its pins at the full supply, where the top's M6
+straps cross its M5 stripes. The drops of the two levels therefore add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - Top
+     - 2.5%
+     - 2.27%
+     - 2.18%
+     - line buffer straps and north M6 pair
+   * - Partition
+     - 0.5%
+     - 0.47%
+     - 0.38%
+     - 0.24 um straps centred on each macro
+
+The figures are those of the run record Static IR drop at the bumps and
+crossings, section Results. Together the levels reach 2.74% on ``VDD``. Both
+rest on the register files' typical-only Liberty power on the workload, so
+they are estimates.
 
 Views handed off
 ================
 
-Each revision is handed off with the following views, built by the Makefile
-from the routed database.
+``make handoff`` gathers each revision's files from the routed database into
+``build/handoff/NAME`` (``lrc_part``, ``lrc_top``, and ``lrc_top_b`` once
+revision B is routed), checks the views against the DEF and writes a
+``SHA256SUMS`` file. ``make views`` copies the LEF and Liberty files into
+``views/``, which is committed, as ``views/NAME.lef`` and
+``views/NAME_CORNER.lib``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
+   * - Layout
+     - ``final.odb``, ``final.def``
+     - the routed database and its DEF
    * - GDS
-     - the whole block, partitions and macros merged
-   * - LEF
-     - abstract with pins, obstructions on M1 to M7 and supply pins on M9
-   * - Liberty
-     - one timing model per corner, slow (SS, 0.63 V, 100 C) and fast (FF)
+     - ``final.gds``
+     - the whole block with the cells and, for the top, the partitions merged.
+       The register file macros stay empty cells, since the kit has no layout
+       for them
    * - Netlist
-     - the routed gate-level Verilog of the top and the partitions
-   * - SPEF
-     - parasitics per corner, for the top and each partition
-   * - SDC
-     - the unit's constraints for the ``func`` and ``shift`` modes
+     - ``final.v``
+     - the level's routed gate-level Verilog, which instantiates
+       ``lrc_part`` and the macros as cells
+   * - Parasitics
+     - ``final.spef``
+     - one extraction with the kit's single set of rules, read at every corner
+   * - Constraints
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the level's two modes
+   * - Abstract
+     - ``lrc_top.lef``, ``lrc_part.lef``
+     - outline, signal and supply pins, and obstructions over the whole block
+       on every layer in use (M1 to M9 for the top, M1 to M5 for the
+       partition)
+   * - Timing
+     - ``CELL_slow.lib``, ``CELL_typical.lib``, ``CELL_fast.lib``
+     - one model per corner: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V,
+       25 C) and fast (FF, 0.77 V, 0 C)
 
-The kit's SRAM timing is characterized at the typical point only, so every
-timing arc in the Liberty models that passes through an SRAM pin is an estimate
-at the slow and fast corners.
+Each timing model is written in a session with that corner alone, from the
+functional constraints less their ``set_driving_cell`` lines, with the scan
+controls free so that the shift arcs stay in. The models of the top read the
+partition's models at the same corner.
+
+On the current layouts the check in ``make handoff`` found the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``lrc_part``
+     - ``lrc_top``
+   * - LEF pins against the DEF's PINS
+     - 1,394 of 1,394
+     - 3,530 of 3,530
+   * - Liberty cell, clock pins
+     - ``lrc_part``, ``clk``
+     - ``lrc_top``, ``clk`` and ``ring_clk``
+   * - Liberty pins (bits)
+     - 1,392
+     - 3,528
+   * - Setup, hold and clock-to-output arcs
+     - 1,023, 1,023, 736
+     - 2,305, 2,303, 2,444
+
+Known limits
+============
+
+* The kit's SRAM timing is characterized at the typical point only, so every
+  timing arc in the Liberty models that passes through an SRAM pin is an
+  estimate at the slow and fast corners.
+* The parasitics and the models come from the flow's own extraction, which
+  leaves out the via resistances that sign-off's extraction adds. Slack read
+  with them may be a little better than sign-off's.
+* The top's models leave out the exceptions that name an end point, which are
+  the one-period bounds between ``ring_clk`` and ``clk``. Those paths lie
+  inside the unit and make no arc at its pins.
+* The ``area`` of each Liberty cell is not the block's outline (25,745 um2
+  for the top, against 55,927 um2). Take the outline from the LEF.
+* The abstracts carry no antenna figures, so the shader core's antenna check
+  sees no gate behind the unit's input pins.
+* The constraint files take ``at_mean_arrival`` from sign-off's
+  ``/opt/signoff/sdc.tcl`` to set the port budgets against the mean clock
+  arrival. A flow that reads them needs that file, or the budgets written out
+  against the mean arrival above.
+* The IR drop figures are estimates, as said above.
+
+Revision B
+==========
+
+Revision B is an ECO on revision A's routed top, described in the document
+Load return and coalescing unit: revision B. It differs from A as follows.
+
+* The 573 sector pins move to the west third of the south edge, on M5 and
+  0.384 um deep as before, spread evenly from x = 1.0 to 99.9 um (a pitch of
+  0.173 um). Their order is the mirror image of A's, so that each pin stays
+  about as far from the sector port fence (x = 94.4 to 107.5 um) as in A.
+* ``sret_*`` has 515 ps and ``wb_*`` 469 ps, as in section Port timing. Every
+  other budget, driver and load, and the whole shift mode, are A's.
+* Every signal net but the clock nets is routed again, and cells are only
+  added. The clock tree keeps A's cells and wires, and the grid from V7 up is
+  A's, so the supply pins, the bumps and the feed points are the same as A's.
+* The partitions are A's, with A's views and GDS.
+
+The sector pins run as follows, west to east in B. In A the same rows read
+east to west, and ``clk`` and ``rst_n`` stand between ``sret_data[224]`` and
+``sret_data[225]``. B's positions are those of its plan, and B's routed DEF in
+``build/pnr/lrc_top_b`` has every one of them to 0.1 um. A's are read from A's
+routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, west to east in B
+     - Pins
+     - Revision B, x in um
+     - Revision A, x in um
+   * - ``sret_data[511]`` to ``sret_data[0]``
+     - 512
+     - 1.1 to 89.3
+     - 201.8 to 111.6
+   * - ``sret_sectors[1]``, ``sret_sectors[0]``
+     - 2
+     - 89.5, 89.7
+     - 111.4, 111.2
+   * - ``sret_tag[5]`` to ``sret_tag[0]``
+     - 6
+     - 89.8 to 90.7
+     - 111.1 to 110.2
+   * - ``sret_valid``
+     - 1
+     - 90.9
+     - 110.0
+   * - ``sreq_credit``
+     - 1
+     - 91.1
+     - 109.8
+   * - ``sreq_tag[5]`` to ``sreq_tag[0]``
+     - 6
+     - 91.2 to 92.1
+     - 109.7 to 108.8
+   * - ``sreq_sectors[1]``, ``sreq_sectors[0]``
+     - 2
+     - 92.3, 92.4
+     - 108.6, 108.5
+   * - ``sreq_addr[41]`` to ``sreq_addr[0]``
+     - 42
+     - 92.6 to 99.7
+     - 108.3 to 101.2
+   * - ``sreq_valid``
+     - 1
+     - 99.9
+     - 101.1
+
+B is built into ``build/pnr/lrc_top_b`` by ``make revision-b``. Its views are
+written there by the same stage as A's, from its own functional constraints,
+and ``make handoff`` adds ``build/handoff/lrc_top_b`` whenever B's routed
+database exists (or with ``HANDOFF_REVISION_B=1``). ``make views`` then
+copies them to ``views/lrc_top_b.lef`` and ``views/lrc_top_b_CORNER.lib``, and
+the cell in them is still ``lrc_top``.
+
+On the routed database now in ``build/pnr/lrc_top_b``, B's views pass the same
+check as A's, with 3,530 LEF pins against 3,530 in the DEF and the same counts
+of pins and arcs as A's models. The ``max_clock_tree_path`` of ``clk`` at the
+slow corner is 351.2 to 382.1 ps against A's 353.9 to 384.7 ps
+(``build/handoff/lrc_top_b/lrc_top_slow.lib``). B's flat timing and IR drop
+have not been run here. Its whole sign-off run has not been recorded, and its
+limits are not yet locked.

@@ -245,3 +245,111 @@ power-sources: $(PART_PNR)/final.def $(TOP_PNR)/final.def $(PART_PNR)/lrc_part.l
 power-sources-check: $(PART_PNR)/final.def $(TOP_PNR)/final.def $(PART_PNR)/lrc_part.lef
 	$(call power_sources,part,$(PART_PNR)/final.def,the partition's routed DEF,lrc_part,--check)
 	$(call power_sources,top,$(TOP_PNR)/final.def,the top's routed DEF,lrc_top,$(POWER_SOURCE_TOP_ARGS) --check)
+
+# Handoff
+# Each level's routed layout, netlist, parasitics, constraints and views go to build/handoff/NAME
+# for the level above, and the views also to views/, which is committed. Revision B joins once its
+# routed database is there, or with HANDOFF_REVISION_B=1.
+
+HANDOFF_DIR := $(BUILD)/handoff
+VIEW_CORNERS := slow typical fast
+TOP_B_PNR := $(PNR_DIR)/lrc_top_b
+TOP_B_SDC := constraints/lrc_top_b_func.sdc
+HANDOFF_REVISION_B ?= 1
+HANDOFF_NAMES := lrc_part lrc_top $(if $(HANDOFF_REVISION_B),lrc_top_b)
+
+# Views of the top
+# Revision A's views are written with its own port budgets, not revision B's that the flow builds it to.
+TOP_VIEW_ENV := $(filter-out REVISION_B_BUDGETS=%,$(TOP_ENV))
+TOP_B_VIEW_ENV := $(filter-out RESULTS_DIR=% REPORTS_DIR=% SDC_FILE=%,$(TOP_VIEW_ENV)) \
+    RESULTS_DIR=$(TOP_B_PNR) REPORTS_DIR=$(TOP_B_PNR)/reports SDC_FILE=$(TOP_B_SDC)
+
+# One corner: $(1) layout folder, $(2) settings, $(3) SDC, $(4) corner, $(5) the corner before it,
+# whose session must end first. The first corner also writes the abstract.
+top_view_inputs = $(FLOW_COMMON) flow/abstract.tcl $(2) $(1)/final.odb $(1)/final.spef $(PART_VIEWS)
+top_view_abstract = $(if $(2),,ABSTRACT_LEF=$(1)/lrc_top.lef)
+
+define top_view
+$(1)/view_$(4).sum: FORCE $(1)/final.odb $(1)/final.spef $(PART_VIEWS)
+	$$(call stamp,$(call top_view_inputs,$(1),$(3)),$(2) CORNERS=$(4) $(call top_view_abstract,$(1),$(5)))
+
+$(1)/lrc_top_$(4).lib $(if $(5),,$(1)/lrc_top.lef) &: $(1)/view_$(4).sum | $(if $(5),$(1)/lrc_top_$(5).lib)
+	$(2) CORNERS=$(4) $(call top_view_abstract,$(1),$(5)) $$(PNR) $$(PNR_FLAGS) flow/abstract.tcl \
+	    > $(1)/view_$(4).log 2>&1 || { tail -n 30 $(1)/view_$(4).log; exit 1; }
+endef
+$(eval $(call top_view,$(TOP_PNR),$(TOP_VIEW_ENV),$(TOP_SDC),slow,))
+$(eval $(call top_view,$(TOP_PNR),$(TOP_VIEW_ENV),$(TOP_SDC),typical,slow))
+$(eval $(call top_view,$(TOP_PNR),$(TOP_VIEW_ENV),$(TOP_SDC),fast,typical))
+$(eval $(call top_view,$(TOP_B_PNR),$(TOP_B_VIEW_ENV),$(TOP_B_SDC),slow,))
+$(eval $(call top_view,$(TOP_B_PNR),$(TOP_B_VIEW_ENV),$(TOP_B_SDC),typical,slow))
+$(eval $(call top_view,$(TOP_B_PNR),$(TOP_B_VIEW_ENV),$(TOP_B_SDC),fast,typical))
+TOP_VIEWS := $(TOP_PNR)/lrc_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_PNR)/lrc_top_$(corner).lib)
+
+# Files of one handoff. A revision's suffix is not part of the cell's name.
+handoff_cell = $(patsubst %_b,%,$(1))
+handoff_views = $(call handoff_cell,$(1)).lef $(foreach corner,$(VIEW_CORNERS),$(call handoff_cell,$(1))_$(corner).lib)
+HANDOFF_LAYOUT := final.odb final.def final.gds final.v final.spef
+handoff_files = $(HANDOFF_LAYOUT) $(1)_func.sdc $(1)_shift.sdc $(call handoff_views,$(1))
+HANDOFF_CLOCKS_lrc_part := clk
+HANDOFF_CLOCKS_lrc_top := clk ring_clk
+HANDOFF_MAX_LAYER_lrc_part := $(PART_MAX_LAYER)
+HANDOFF_MAX_LAYER_lrc_top := $(TOP_MAX_LAYER)
+
+# The views lose their first line, which names the tool that wrote them, since views/ is committed
+# and tool names stay in tools/.
+define handoff
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_LAYOUT)): $(HANDOFF_DIR)/$(1)/%: $(PNR_DIR)/$(1)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_views,$(1))): $(HANDOFF_DIR)/$(1)/%: $(PNR_DIR)/$(1)/%
+	@mkdir -p $$(@D)
+	sed '1{/generated-by:/d}' $$< > $$@
+
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(1)_func.sdc $(1)_shift.sdc): $(HANDOFF_DIR)/$(1)/%: constraints/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/check_views.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,final.def $(call handoff_views,$(1))) \
+    scripts/check_views.py
+	$$(PYTHON) scripts/check_views.py --cell $(call handoff_cell,$(1)) --def $(HANDOFF_DIR)/$(1)/final.def \
+	    --lef $(HANDOFF_DIR)/$(1)/$(call handoff_cell,$(1)).lef \
+	    $(foreach corner,$(VIEW_CORNERS),--lib $(HANDOFF_DIR)/$(1)/$(call handoff_cell,$(1))_$(corner).lib) \
+	    $(foreach clock,$(HANDOFF_CLOCKS_$(call handoff_cell,$(1))),--clock $(clock)) \
+	    --max-layer $(HANDOFF_MAX_LAYER_$(call handoff_cell,$(1))) > $$@.tmp || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	@tail -n 1 $$@
+
+$(HANDOFF_DIR)/$(1)/SHA256SUMS: $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_files,$(1)))
+	cd $$(@D) && sha256sum $(call handoff_files,$(1)) > SHA256SUMS
+
+handoff-$(1): $(HANDOFF_DIR)/$(1)/SHA256SUMS $(HANDOFF_DIR)/$(1)/check_views.txt
+endef
+$(foreach name,lrc_part lrc_top lrc_top_b,$(eval $(call handoff,$(name))))
+
+# Committed views, named by the handoff: views/NAME.lef and views/NAME_CORNER.lib
+define committed_views
+views/$(1).lef: $(HANDOFF_DIR)/$(1)/$(call handoff_cell,$(1)).lef
+	@mkdir -p views
+	cp $$< $$@
+
+$(foreach corner,$(VIEW_CORNERS),views/$(1)_$(corner).lib): views/$(1)_%.lib: \
+    $(HANDOFF_DIR)/$(1)/$(call handoff_cell,$(1))_%.lib
+	@mkdir -p views
+	cp $$< $$@
+endef
+$(foreach name,lrc_part lrc_top lrc_top_b,$(eval $(call committed_views,$(name))))
+COMMITTED_VIEWS := $(foreach name,$(HANDOFF_NAMES),views/$(name).lef \
+    $(foreach corner,$(VIEW_CORNERS),views/$(name)_$(corner).lib))
+
+.PHONY: top-views handoff views $(addprefix handoff-,lrc_part lrc_top lrc_top_b)
+top-views: $(TOP_VIEWS)
+handoff: $(addprefix handoff-,$(HANDOFF_NAMES))
+views: $(COMMITTED_VIEWS)
+
+# The whole flow writes the top's views too, and sign-off compares views/ with the handoff.
+FLOW_TARGETS += top-views
+FLOW_SIGNOFF_TARGETS += handoff
+
+# Revision B, made by ECO on revision A's routed top
+include flow/revision_b.mk

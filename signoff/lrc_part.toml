@@ -88,3 +88,20 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Hand-off views, committed in views/ and held equal to the ones that make handoff builds
+[[rebuilt]]
+committed = "views/lrc_part.lef"
+built = "build/handoff/lrc_part/lrc_part.lef"
+
+[[rebuilt]]
+committed = "views/lrc_part_slow.lib"
+built = "build/handoff/lrc_part/lrc_part_slow.lib"
+
+[[rebuilt]]
+committed = "views/lrc_part_typical.lib"
+built = "build/handoff/lrc_part/lrc_part_typical.lib"
+
+[[rebuilt]]
+committed = "views/lrc_part_fast.lib"
+built = "build/handoff/lrc_part/lrc_part_fast.lib"

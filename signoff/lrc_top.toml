@@ -86,3 +86,20 @@ plusargs = ["+test=full", "+test=mixed +seed=32"]
 # cells and macros together; its timing view carries no power.
 [power]
 macro_mw.lrc_part = 61.56
+
+# Hand-off views, committed in views/ and held equal to the ones that make handoff builds
+[[rebuilt]]
+committed = "views/lrc_top.lef"
+built = "build/handoff/lrc_top/lrc_top.lef"
+
+[[rebuilt]]
+committed = "views/lrc_top_slow.lib"
+built = "build/handoff/lrc_top/lrc_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/lrc_top_typical.lib"
+built = "build/handoff/lrc_top/lrc_top_typical.lib"
+
+[[rebuilt]]
+committed = "views/lrc_top_fast.lib"
+built = "build/handoff/lrc_top/lrc_top_fast.lib"
