@@ -14,11 +14,15 @@ if {$enable eq "NULL"} {
   $enable_port connect $enable
 }
 set loads [$enable getITerms]
-if {[llength $loads] == 1} {
-  set port_buffer [[lindex $loads 0] getInst]
-  if {[string match BUF* [[$port_buffer getMaster] getName]]} {
-    set enable [[$port_buffer findITerm Y] getNet]
-  }
+if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set enable [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+} elseif {[llength $loads] == 0} {
+  # buffer_ports leaves out an input held by case analysis, so scan_en gets its port buffer here,
+  # and the repair builds the enable's tree behind it, not at the port.
+  set port_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_en_port_buffer]
+  [$port_buffer findITerm A] connect $enable
+  set enable [odb::dbNet_create $block scan_en_buffered]
+  [$port_buffer findITerm Y] connect $enable
 }
 
 # Swap each plain flop for its scan twin. SDFH has only QN, which is what DFFHQN drives, so

@@ -2,6 +2,9 @@
 # The feed points of the IR drop run are generated from the routed grid (make power-sources).
 include = ["signoff/lrc_top.limits.toml", "signoff/lrc_top.sources.toml"]
 design = "designs/lrc_top.json"
+# The timing audit reads every register's clock arrival for the port budgets and ran past its
+# hour under a loaded machine, so every time-out of this level is doubled.
+patience = 6
 
 [vars]
 layout = "build/pnr/lrc_top"

@@ -85,6 +85,7 @@ proc strap_ends {rows low high} {
   }
   return [list $bottom $top]
 }
+set m4 [[ord::get_db_tech] findLayer M4]
 set m5 [[ord::get_db_tech] findLayer M5]
 set width 240
 set gap 72
@@ -123,6 +124,10 @@ foreach inst [$block getInsts] {
           foreach shift {-58 58} {
             odb::dbSBox_create $swire [dict get $via_names $net_name] [expr {$middle + $shift}] $rail STRIPE
           }
+          # The two vias' M4 pads stand 12 nm apart, under the 40 nm spacing rule, so one M4
+          # pad joins them.
+          odb::dbSBox_create $swire $m4 [expr {$middle - 110}] [expr {$rail - 12}] \
+              [expr {$middle + 110}] [expr {$rail + 12}] STRIPE
         }
       }
       incr added
