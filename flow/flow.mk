@@ -233,7 +233,7 @@ PART_LIB := $(PART_PNR)/lrc_part_slow.lib
 # Supply feed points of each level's IR drop run, from its routed grid: the top at its bumps, the
 # partition where the top's M6 straps cross its stripes. The files are committed; the check
 # target fails when they differ from the layouts, or when a partition pin has no strap over it.
-power_sources = $(PYTHON) scripts/power_sources.py --level $(1) --def $(2) --source-name $(3) \
+power_sources = $(PYTHON) scripts/power_sources.py --level $(1) --def $(2) --source-name "$(3)" \
     --out signoff/$(4).sources.toml $(5)
 POWER_SOURCE_TOP_ARGS := --part-lef $(PART_PNR)/lrc_part.lef
 
