@@ -108,13 +108,14 @@ $(eval $(call part_view,typical,,,$(PART_PNR)/lrc_part_slow.lib))
 $(eval $(call part_view,fast,,,$(PART_PNR)/lrc_part_typical.lib))
 PART_VIEWS := $(PART_PNR)/lrc_part.lef $(addprefix $(PART_PNR)/lrc_part_,slow.lib typical.lib fast.lib)
 
-# Top
+# Top. Every stage reads the partition's views, which the checkpoints do not carry, so each
+# stage's stamp holds them.
 $(eval $(call pnr_stage,TOP,1_floorplan,flow/lrc_top/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(PART_PNR)/lrc_part.lef $(PART_PNR)/lrc_part_slow.lib $(PNR_HOOK)))
-$(eval $(call pnr_stage,TOP,2_scan_swap,flow/scan_swap.tcl,$(TOP_PNR)/1_floorplan.odb))
-$(eval $(call pnr_stage,TOP,3_macros,flow/lrc_top/macros.tcl,$(TOP_PNR)/2_scan_swap.odb))
-$(eval $(call pnr_stage,TOP,4_pdn,flow/lrc_top/pdn.tcl,$(TOP_PNR)/3_macros.odb))
-$(eval $(call pnr_stage,TOP,5_scan_chains,flow/scan_chains.tcl,$(TOP_PNR)/4_pdn.odb,,SCAN_OUT_GATE=1))
-$(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb,$(TOP_PNR)/6_place.v,\
+$(eval $(call pnr_stage,TOP,2_scan_swap,flow/scan_swap.tcl,$(TOP_PNR)/1_floorplan.odb $(PART_VIEWS)))
+$(eval $(call pnr_stage,TOP,3_macros,flow/lrc_top/macros.tcl,$(TOP_PNR)/2_scan_swap.odb $(PART_VIEWS)))
+$(eval $(call pnr_stage,TOP,4_pdn,flow/lrc_top/pdn.tcl,$(TOP_PNR)/3_macros.odb $(PART_VIEWS)))
+$(eval $(call pnr_stage,TOP,5_scan_chains,flow/scan_chains.tcl,$(TOP_PNR)/4_pdn.odb $(PART_VIEWS),,SCAN_OUT_GATE=1))
+$(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb $(PART_VIEWS),$(TOP_PNR)/6_place.v,\
     $(TOP_ADJUSTMENTS)))
 
 # The top's clock tree, routing and finished layout, with the partitions as blocks
