@@ -360,7 +360,7 @@ class Checker:
 
         def is_buffer(instance):
             master = components[instance]["master"]
-            return master.startswith("BUF") or master.startswith("INV")
+            return re.match(r"(BUF|HB\d|CKBUF|INV|CKINV)", master) is not None
 
         # Nets that carry scan_mode, through buffers from its port
         mode_nets = set()
@@ -369,7 +369,7 @@ class Checker:
             net = pending.pop()
             mode_nets.add(net)
             for instance, pin in self.design["nets"].get(net, []):
-                if instance != "PIN" and pin == "A" and components[instance]["master"].startswith("BUF"):
+                if instance != "PIN" and pin == "A" and re.match(r"(BUF|HB\d|CKBUF)", components[instance]["master"]):
                     out = net_of(instance, "Y")
                     if out and out not in mode_nets:
                         pending.append(out)
