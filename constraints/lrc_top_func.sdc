@@ -40,12 +40,13 @@ set ring [at_mean_arrival ring_clk]
 # Revision B budgets
 # The layout flow sets ::revision_b_budgets to build revision A against revision B's tighter
 # budgets on the writeback and sector return ports, so that B's pin move starts with their
-# slack. Sign-off times A at its own.
+# slack. The sector return keeps 30 ps more, which the move and B's repair, limited to added
+# cells, have used up. Sign-off times A at its own.
 set writeback_budget 375
 set return_budget 422
 if {[info exists ::revision_b_budgets] && $::revision_b_budgets} {
     set writeback_budget 469
-    set return_budget 515
+    set return_budget 545
 }
 
 # Load request and lane slices

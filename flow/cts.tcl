@@ -164,6 +164,34 @@ foreach {rclk wclk} $sram_clocks {
   puts [format "%s: clock buffer on %s, beside leaf %s %.1f um away" [$sram getName] [$trunk getName] \
           [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# Tree buffers that the builder put beside a macro stand on the same short rows. One in the
+# channel between two assembly SRAMs, 1.7 um of thin rail from its strap, read 0.59% of drop
+# against the partition's 0.5%, so these go onto a strap as well.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - 4000}] [expr {[$box yMin] - 2000}] \
+                            [expr {[$box xMax] + 4000}] [expr {[$box yMax] + 2000}]]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} { continue }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set beside 0
+  foreach macro $macro_boxes {
+    lassign $macro left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} { set beside 1; break }
+  }
+  if {!$beside} { continue }
+  lassign [strap_point $block $x $y] x y
+  $inst setLocation $x $y
+  incr moved
+}
+puts "tree buffers beside macros moved onto straps: $moved"
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
