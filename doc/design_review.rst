@@ -334,3 +334,19 @@ full pass, recorded in the run records.
      - sign-off lock of B
      - open: the file is not locked yet; the early run of B passed lock, sdc,
        constrained and exceptions with that note
+   * - 25
+     - Revision B's sector return data on the top of commit ``9cd1346``. The
+       registers of ``u_line_buffer.return_data`` sit behind the return clock
+       gate and are clocked about 37 ps ahead of the registers' mean, which
+       the port budgets count from. With the minimum input delay at 0, hold at
+       the fast corner needs four or five delay cells behind each port buffer
+       (``sret_data[85]``: 340 ps of them at the slow corner), which leaves
+       the path 19.0 ps short of B's 515 ps after the move, and the ECO may
+       not take A's cells out.
+     - serious, revision B misses timing
+     - None yet. A's flow already builds the sector return against 545 ps,
+       which did not help here. The cure is to clock these registers at the
+       mean, so that hold needs less padding.
+     - B's finishing stage and sign-off slack of B
+     - open: -19.0 ps in the flow on that build, -2.3 ps on the build before
+       it

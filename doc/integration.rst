@@ -63,62 +63,62 @@ only, and the partition's final report the partition alone at its ``clk`` pin.
    * - ``clk``
      - slow
      - all 24,995 registers of both levels
-     - 324.0 to 393.2
-     - 338.4
-     - 69.2
+     - 312.3 to 380.5
+     - 337.8
+     - 68.2
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
      - all 24,995 registers of both levels
-     - 164.5 to 192.8
-     - 172.8
-     - 28.4
+     - 157.4 to 195.8
+     - 173.6
+     - 38.4
      - ``build/flat/func_fast.rpt``
    * - ``clk``
      - slow
      - the top's 7,359 registers
-     - 326.5 to 393.2
-     - 343.2
-     - 66.6
+     - 326.0 to 380.5
+     - 344.7
+     - 54.6
      - ``build/pnr/lrc_top/reports/final.rpt``
    * - ``clk``
      - slow
      - 88 SRAM clock pins
-     - 319.5 to 366.0
+     - 315.5 to 361.4
      -
      -
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
      - 88 SRAM clock pins
-     - 163.6 to 184.3
+     - 164.3 to 193.6
      -
      -
      - ``build/flat/func_fast.rpt``
    * - ``ring_clk``
      - slow
      - 35 registers of the ring stop
-     - 38.1 to 39.4
-     - 38.9
-     - 1.3
+     - 53.2 to 53.6
+     - 53.3
+     - 0.4
      - ``build/flat/func_slow.rpt``
    * - ``ring_clk``
      - fast
      - 35 registers of the ring stop
-     - 17.8 to 19.2
-     - 18.6
-     - 1.4
+     - 26.4 to 26.7
+     - 26.5
+     - 0.3
      - ``build/flat/func_fast.rpt``
    * - partition ``clk``
      - slow
      - 4,409 registers of one partition
-     - 189.2 to 215.6
-     - 200.3
-     - 26.4
+     - 184.7 to 209.9
+     - 193.8
+     - 25.2
      - ``build/pnr/lrc_part/reports/final.rpt``
 
-In the flat slow run the four partitions' means are 335.0, 337.3, 338.4 and
-335.0 ps against the top's 343.2 ps. The SRAM clock pins are clocked early on
+In the flat slow run the four partitions' means are 321.4, 345.1, 350.4 and
+322.4 ps against the top's 344.7 ps. The SRAM clock pins are clocked early on
 purpose, to cover the macros' hold time.
 
 The Liberty models carry the same delay as the ``min_clock_tree_path`` and
@@ -134,23 +134,23 @@ a tree inside the block. Their tables run over the input slew from 0 to 313 ps.
      - ``ring_clk`` min (ps)
      - ``ring_clk`` max (ps)
    * - ``views/lrc_top_slow.lib``
-     - 268.1 to 298.8
-     - 353.9 to 384.7
-     - 17.6 to 46.6
-     - 20.5 to 49.2
+     - 263.2 to 311.5
+     - 341.3 to 391.5
+     - 37.0 to 84.6
+     - 39.8 to 87.3
    * - ``views/lrc_top_typical.lib``
-     - 201.2 to 221.9
-     - 256.6 to 277.3
-     - 13.4 to 32.8
-     - 16.1 to 35.0
+     - 196.7 to 240.1
+     - 253.5 to 300.5
+     - 28.0 to 69.3
+     - 29.8 to 71.3
    * - ``views/lrc_top_fast.lib``
-     - 163.8 to 177.3
-     - 202.4 to 215.9
-     - 11.3 to 23.8
-     - 13.7 to 25.7
+     - 158.8 to 196.7
+     - 205.3 to 248.0
+     - 22.9 to 58.1
+     - 24.5 to 59.7
    * - ``views/lrc_part_slow.lib``
-     - 154.2 to 186.3
-     - 195.0 to 227.1
+     - 143.8 to 185.1
+     - 179.2 to 229.6
      -
      -
 
@@ -558,15 +558,17 @@ routed DEF.
 
 B is built into ``build/pnr/lrc_top_b`` by ``make revision-b``. Its views are
 written there by the same stage as A's, from its own functional constraints,
-and ``make handoff`` adds ``build/handoff/lrc_top_b`` whenever B's routed
-database exists (or with ``HANDOFF_REVISION_B=1``). ``make views`` then
+and ``make handoff`` builds ``build/handoff/lrc_top_b`` with the rest
+(``HANDOFF_REVISION_B=`` leaves it out). ``make views`` then
 copies them to ``views/lrc_top_b.lef`` and ``views/lrc_top_b_CORNER.lib``, and
 the cell in them is still ``lrc_top``.
 
 On the routed database now in ``build/pnr/lrc_top_b``, B's views pass the same
 check as A's, with 3,530 LEF pins against 3,530 in the DEF and the same counts
 of pins and arcs as A's models. The ``max_clock_tree_path`` of ``clk`` at the
-slow corner is 351.2 to 382.1 ps against A's 353.9 to 384.7 ps
-(``build/handoff/lrc_top_b/lrc_top_slow.lib``). B's flat timing and IR drop
-have not been run here. Its whole sign-off run has not been recorded, and its
-limits are not yet locked.
+slow corner is 346.1 to 395.9 ps against A's 341.3 to 391.5 ps
+(``build/handoff/lrc_top_b/lrc_top_slow.lib``). B's flat timing over both
+levels (``make flat-timing-b``, layouts of commit ``e6032a3``) gives +42.0 ps of
+setup and +7.8 ps of hold between registers, 73.1 ps of skew and 384.7 ps of
+insertion delay. Its sign-off run is recorded with A's in ``runs/signoff.csv``,
+and its limits file is its own, outside the locked limits.

@@ -43,8 +43,12 @@ budgets, and B has its own sign-off configuration, ``signoff/lrc_top_b.toml``.
 B's budgets take 93 ps from A's sector return paths and 94 ps from its
 writeback paths. A's layout must leave that slack, and more on the return
 paths, since the move itself costs some of it (see Timing below). The layout
-flow therefore repairs revision A against B's budgets on these ports, while
-sign-off times A at its own.
+flow therefore repairs revision A against B's budgets on these ports, with
+30 ps more on the sector return (545 ps), while sign-off times A at its own.
+Even so, the current build of B misses setup on the sector return data by
+19.0 ps in the flow, because the registers that take it are clocked about 37 ps
+ahead of the mean and their hold padding fills the window (design review,
+finding 25). Clocking them at the mean is the next step.
 
 Pins
 ====

@@ -684,6 +684,15 @@ figures in the table of section Levels, about 105,000 cells at 32 lines. We set
 nearest the plan: about 108,000 cells, 15% under it. No function was padded or
 cut to get there.
 
+As placed, the unit has 152,433 cells (4 x 25,034 + 52,297), 20% over the
+estimate of about 127,000, and we plan with about 152,000 from here on. The
+layout adds 44,100 cells to the synthesized 108,300. Hold repair at the fast
+corner adds 23,700 of them, and 8,700 of those pad scan inputs, 4,300 at the
+top alone, where neighbouring flops of a chain sit on different branches of the
+clock tree. Setup repair adds 10,200, port buffers 9,000, the clock trees 1,700
+and split tie cells 720. The run record on cells by origin gives each level's
+count.
+
 Partition
 ---------
 

@@ -249,8 +249,8 @@ power-sources-check: $(PART_PNR)/final.def $(TOP_PNR)/final.def $(PART_PNR)/lrc_
 
 # Handoff
 # Each level's routed layout, netlist, parasitics, constraints and views go to build/handoff/NAME
-# for the level above, and the views also to views/, which is committed. Revision B joins once its
-# routed database is there, or with HANDOFF_REVISION_B=1.
+# for the level above, and the views also to views/, which is committed. Revision B is part of it
+# unless HANDOFF_REVISION_B is set empty.
 
 HANDOFF_DIR := $(BUILD)/handoff
 VIEW_CORNERS := slow typical fast

@@ -2,10 +2,11 @@
 Cells by origin
 ===============
 
-The top places 50,811 cells from the 33,997 that synthesis gave it, and each
-partition places 24,149 from 18,575. Taps, fill and macros are left out, as in
-sign-off's count of placed cells. These figures come from the baseline rebuild
-of commit bc77a71 and will be renewed on the final layouts.
+The top of commit ``9cd1346`` places 52,297 cells from the 33,997 that
+synthesis gave it, and each partition places 25,034 from 18,575, 152,433 in
+all. Taps, fill and macros are left out, as in sign-off's count of placed
+cells. The table gives these final figures beside those of the baseline rebuild
+of commit ``bc77a71``, which the detailed sections below still describe.
 
 ``scripts/cell_count.py`` sorts the cells of a level's final DEF by the names
 that synthesis and each stage of the flow give them, and takes the synthesized
@@ -22,40 +23,68 @@ Origins
 
    * - Origin
      - Instance names
-     - Partition
-     - Top
+     - Partition, baseline
+     - Partition, final
+     - Top, baseline
+     - Top, final
    * - Synthesized logic, scan flops included
      - as in the synthesized netlist
      - 18,451
+     - 18,421
      - 33,298
+     - 33,047
+   * - Scan output gates
+     - ``scan_out_N_gate``
+     - 0
+     - 0
+     - 0
+     - 24
    * - Clock tree
      - ``clkbuf_*``, ``*_clock_buffer``, ``u_partN_clock_delayN_buffer``
      - 299
+     - 254
      - 723
+     - 727
    * - Hold repair
      - ``holdN``
      - 2,958
+     - 3,900
      - 7,430
+     - 8,079
    * - Setup repair
      - ``rebufferN``, ``remapN``
      - 1,015
+     - 1,030
      - 5,126
+     - 6,083
    * - Slew, load and length repair
      - ``load_slewN``
      - 1
+     - 3
      - 246
+     - 369
    * - Port buffers
      - ``inputN``, ``outputN``, ``scan_in_N_buffer``, ``*port_buffer``
      - 1,373
+     - 1,374
      - 3,475
+     - 3,455
    * - Tie cells
      - any name, by their masters ``TIEHI`` and ``TIELO``
      - 52
+     - 52
+     - 513
      - 513
    * - Placed cells
      -
      - 24,149
+     - 25,034
      - 50,811
+     - 52,297
+
+Revision B adds 84 cells to the final top (52,381). At the final top 4,309 hold
+buffers end at scan inputs, on 2,898 of the 7,394 scan flops, and 1,105 in
+each partition, on 1,005 of its 4,409.
 
 The scan swap replaces each flop with its scan twin under the same name, so
 scan flops count as synthesized logic. It would also put an inverter

@@ -27,6 +27,14 @@ with the middle pair one on each side of the macro's centre line, two vias
 (four cuts) on each rail they cross, and a clearance test that lets a strap
 share the column of one of its own net. The worst point moved off the macros.
 
+Two rebuilds later the partition read 0.59% and 0.67%, at two clock tree
+buffers that the tree builder had put in the channel between the assembly
+SRAMs ``u_asm4`` and ``u_asm5``. The rows there are 6 um long and fed by a
+single strap, and the worst buffer stood 1.7 um of 18 nm rail away from it.
+The SRAMs' own clock buffers had gone onto a strap since the first full pass;
+every tree buffer within 4 um of a macro now goes onto the nearest long VDD
+strap clear of the macros as well (38 buffers in the partition).
+
 Top
 ===
 
@@ -65,6 +73,14 @@ Results
      - 0.47%
      - 0.38%
      - ``u_writeback.wb_data[121]``
+   * - Partition, M4 pads joined, from a clean checkout of ``e6032a3``
+     - 0.59%
+     - 0.67%
+     - ``clkbuf_4_1_0_clk``, ``clkbuf_3_6_0_clk``
+   * - Partition, tree buffers beside macros moved onto a strap
+     - 0.45%
+     - 0.47%
+     - ``rebuffer1446`` in the writeback band, ``_19271_`` beside ``u_meta2``
    * - Top, first-pass grid at the bumps
      - 4.00%
      - 3.85%
@@ -75,10 +91,11 @@ Results
      - ``g_macro[1]``, ``g_macro[2]``
 
 The first top row comes from the baseline layouts of commit ``bc77a71``, the
-partition's first row from a partition between the two, and the last row of
-each level from the layouts of commit ``f81d18d``, the signed-off ones (the
-top's from its whole sign-off run). The partition's 0.47% and the top's 2.27%
-add to 2.74%, under the 3% per rail.
+partition's first row from a partition between the two, the second and the
+top's second from the layouts of commit ``f81d18d``, and the partition's last
+from the layouts of commit ``9cd1346`` (``--only power,ir``). The whole sign-off
+runs on the final layouts are in the README.
+
 The maps come from ``scripts/ir_map.py`` on each run's ``ir`` folder. The drop
 rests on the register files' typical-only Liberty power, so it is an estimate,
 as sign-off notes.

@@ -85,6 +85,13 @@ as the mirror image of A's row.
      - 23.0
      - 97
      - 0
+   * - B's budgets, from a clean checkout of commit ``e6032a3``
+     - mirrored
+     - limits, timing
+     - 10.4
+     - 13.9
+     - 94
+     - 0
 
 Slacks are the flow's, in ps, setup at the slow corner and hold at the fast
 one, with B's budgets. The second run also left two pins of other nets over
@@ -103,4 +110,8 @@ frozen, placement and goals checks on the run on A at its own budgets::
 
 The goals check failed only on the bench figures, which that partial run does
 not measure. The early run of B passed lock, sdc, constrained and exceptions.
-B's whole sign-off has not been run.
+
+On the top built from a clean checkout of commit ``e6032a3``, A's sector return
+paths had 3.5 ps with B's budgets before the move and 10.4 ps after it, and
+the ECO added 94 cells (0.19% of A's 49,978). B's whole sign-off run is the
+one that ``make signoff`` made on that commit, given in the README.

@@ -244,7 +244,6 @@ real ports, partitions and macros and rough logic.
      -
      - 0
      - 6,923
-
    * - Top, whole sign-off run with --record (layout of commit 9d14d64)
      - Sign-off: SIGNOFF OPEN, 28 checks passed, ir open at 4.23%
      - 45.2
@@ -253,8 +252,153 @@ real ports, partitions and macros and rough logic.
      -
      - 0
      - 6,707
+   * - Partition, supply pins at the top's M6 crossings, 0.12 um register file straps
+     - Finished, extracted, GDS; IR 2.40% VDD, 2.59% VSS
+     - 28.3
+     - 0
+     - 4.3
+     -
+     - 0
+     - 3,603
+   * - Partition, 0.24 um straps centred on each register file (layout of commit f81d18d)
+     - Finished, extracted, GDS; IR 0.47% VDD, 0.38% VSS
+     - 27.5
+     - 0
+     - 9.2
+     -
+     - 0
+     - 3,602
+   * - Partition, whole sign-off run (layout of commit f81d18d)
+     - Sign-off: SIGNOFF PASS, 28 checks
+     - 46.1
+     - 0
+     - 9.1
+     -
+     - 0
+     - 3,541
+   * - Top, fed at its bumps, line buffer straps, north M6 pair, built to revision B's budgets
+     - Finished, extracted, GDS (setup with B's budgets)
+     - -5.4
+     - -10.9
+     - 11.9
+     -
+     - 0
+     - 6,977
+   * - Top, the same with the rebuilt partition's views
+     - Global route: stopped, the setup repair was taken back for hold
+     - -57.1
+     - -1,207.4
+     - 10.1
+     - 10
+     -
+     -
+   * - Top, hold repaired before setup on the global routes (layout of commit f81d18d)
+     - Finished, extracted, GDS; IR 2.27% VDD, 2.18% VSS
+     - 34.1
+     - 0
+     - 10.6
+     -
+     - 0
+     - 6,911
+   * - Top, whole sign-off run (layout of commit f81d18d)
+     - Sign-off: SIGNOFF FAIL, drc (424 M4.S.2 markers in the partitions), timing audit past its limit, levels
+     - 39.6
+     - 0
+     - 10.2
+     -
+     - 424
+     - 6,695
+   * - Revision B by ECO on the top of commit f81d18d
+     - Finished, extracted, GDS; 97 cells added, 0.19%
+     - 26.0
+     - 0
+     - 11.0
+     -
+     - 0
+     - 6,918
+   * - Partition, M4 pads joined under the straps, scan_en port buffer (layout of commits 63829bb to e6032a3)
+     - Finished, extracted, GDS
+     - 33.2
+     - 0
+     - 7.8
+     -
+     - 0
+     - 3,653
+   * - Top with that partition's views, its placement left from the earlier views by stamps that missed them
+     - Finished, extracted, GDS (setup with B's budgets)
+     - 41.1
+     - 0
+     - 10.6
+     -
+     - 0
+     - 6,917
+   * - Top rebuilt from a clean checkout (layout of commit e6032a3)
+     - Finished, extracted, GDS (setup with B's budgets; +40.6 ps off the sector return paths)
+     - 3.5
+     - 0
+     - 11.9
+     -
+     - 0
+     - 6,819
+   * - Revision B by ECO on that top (layout of commit e6032a3)
+     - Finished, extracted, GDS; 94 cells added, 0.19%
+     - 10.4
+     - 0
+     - 12.1
+     -
+     - 0
+     - 6,826
+   * - Partition from a clean checkout of commit e6032a3, whole sign-off run
+     - Sign-off: SIGNOFF FAIL, ir 0.59% VDD, 0.67% VSS at a tree buffer between two assembly SRAMs
+     - 32.5
+     - 0
+     - 8.4
+     -
+     - 0
+     - 3,592
+   * - Partition, tree buffers beside macros moved onto a strap
+     - Finished, extracted, GDS; IR 0.47%
+     - 11.3
+     - 0
+     - 8.3
+     -
+     - 0
+     - 3,663
+   * - Top on that partition, sector return built to 515 ps
+     - Finished, extracted, GDS (setup with B's budgets)
+     - -2.5
+     - -2.6
+     - 12.2
+     -
+     - 0
+     - 6,842
+   * - Revision B by ECO on that top
+     - Finished, extracted, GDS; 227 cells added; sector return 2.3 ps short
+     - -2.3
+     - -2.5
+     - 12.1
+     -
+     - 0
+     - 6,857
+   * - Top, sector return built to 545 ps (layout of commit 9cd1346)
+     - Finished, extracted, GDS (setup with 545 ps on the sector return, +9.2 ps at B's 515)
+     - -20.8
+     - -311.6
+     - 10.5
+     -
+     - 0
+     - 7,037
+   * - Revision B by ECO on that top (layout of commit 9cd1346)
+     - Finished, extracted, GDS; 84 cells added; sector return data 19.0 ps short behind four hold cells
+     - -19.0
+     - -89.4
+     - 11.1
+     -
+     - 0
+     - 7,046
 
 The records beside this table explain the partition's first route, the congestion in
 the top's band, the partition's IR drop, the top's first route, the top's first sign-off
-misses, the sign-off runs of the first full pass, flat timing and the trial of revision B's
-pin move.
+misses, the sign-off runs of the first full pass, flat timing, the trial of revision B's
+pin move, the IR drop at the bumps and crossings, the closing sign-off runs, the mutant
+survivors, the cells by origin and revision B's ECO.

@@ -1,0 +1,85 @@
+====================================
+Closing both levels to sign-off
+====================================
+
+The first full pass ended with the partition at SIGNOFF PASS and the top at
+SIGNOFF OPEN on static IR drop. The limits then changed: the register files
+count at their Liberty's own power, with no figure added, and each level's
+outline has a goal. This record takes the misses class by class, each with the
+run that showed it and the fix that followed. The closing runs are those of
+``make signoff`` from a clean checkout, given in the last section.
+
+IR drop and the feed model
+==========================
+
+Both levels are now fed as the specification plans, the top at its bumps and a
+partition at the top's M6 crossings, from feed points that
+``scripts/power_sources.py`` writes from the routed DEFs. The run record
+"Static IR drop at the bumps and crossings" gives the causes and fixes. The
+top went from 4.00% (VDD) and 3.85% (VSS) on the first-pass grid to 2.27% and
+2.18%, the partition from 2.40% and 2.59% with its first straps to 0.47% and
+0.38%. The feed check was seen to fail on the first-pass partition, whose
+supply pins ran the length of each stripe: 672 pins had no top M6 strap of
+their net over them.
+
+Timing after the grid changes
+=============================
+
+The top now repairs setup to 30 ps on its global routes, because detailed
+routing had taken up to 38 ps, and it is built to revision B's budgets on the
+writeback and sector return ports. With the rebuilt partition's views, the
+top's global route stage stopped at -57.1 ps on leader loop and window paths
+into ``u_part3``::
+
+  [INFO RSZ-9930] The repair is taken back (WNS 44.862, TNS 0.0, area +1.9%): it cost hold slack.
+  Error: grt.tcl, 47 setup misses by 57.1 ps, over the 47 ps allowed into detailed routing
+
+The setup repair had reached +44.9 ps, but 120 sector return data ends already
+missed hold by up to 15.8 ps on the global routes, and the repair takes back
+every step that costs hold slack. Hold is now repaired first. The stage then
+reached +17.9 ps and the finished top +34.1 ps.
+
+Layout rules
+============
+
+The top's first whole run failed ``drc`` on 424 markers of rule M4.S.2 inside
+the partitions::
+
+  fail rule/M4.S.2: 424 of 'Min. horizontal spacing between M4 : 40nm' at (69.67, 94.46) in lrc_top ...
+
+The two vias on each register file rail under a 0.24 um strap left their M4
+pads 12 nm apart. The partition's own run had passed, because the deck runs on
+a sample of the die's windows and had drawn none of these. One M4 pad now spans
+both vias.
+
+The partition rebuilt with the joined pads failed its IR drop run from a clean
+checkout, 0.59% and 0.67% at two clock tree buffers in the channel between two
+assembly SRAMs. Tree buffers beside a macro now go onto a supply strap, and the
+partition reads 0.45% and 0.47%.
+
+Other misses
+============
+
+* The same top run ended the timing audit (``sdc``, ``clocks``,
+  ``constrained``, ``exceptions``) at its 60 minute limit, on a machine running
+  three sign-off runs at once. Both tops now take ``patience = 6``.
+* One rebuild of the partition left its ``scan_en`` port driving five pins and
+  failed the floorplan check, because ``buffer_ports`` leaves out an input held
+  by case analysis. The scan swap now puts a buffer on the port.
+* Mutants: the partition went from 28 to 29 of 30 and from 16 to 18 of 20 in
+  control, and the top stays at 26 of 30 with its four survivors argued
+  equivalent (run record "Mutants: survivors at both levels").
+* The top's own scan outputs are gated with ``scan_mode`` at the chain ends,
+  so that all 88 read 0 in functional mode.
+* The cell count is recorded by origin (run record "Cells by origin"). The
+  specification now plans about 150,000 cells as placed.
+* Revision B's sector return misses setup after the move (design review,
+  finding 25): 2.3 ps on one build, and 19.0 ps on the next, where A's flow
+  kept 30 ps more on those paths. The return data registers behind the return
+  clock gate are clocked about 37 ps early, so hold padding at the ports fills
+  the window. This stays open.
+
+Closing runs
+============
+
+@CLOSING@
