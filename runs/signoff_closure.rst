@@ -82,4 +82,51 @@ Other misses
 Closing runs
 ============
 
-@CLOSING@
+``make signoff`` ran from a clean checkout of commit ``9cd1346`` in 1 h 56 min
+(6,939 s), with the sign-off runs at ``-j 7``: synthesis, both levels and
+revision B to GDS, the hand-off views, the three sign-off runs with
+``--record``, then the project's own checks and their fault cases. Later
+commits change only documents and records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (slow)
+     - Hold (fast)
+     - Power
+     - IR drop (VDD, VSS)
+   * - ``lrc_part``
+     - SIGNOFF PASS, 29 checks
+     - +14.8 ps
+     - +8.6 ps
+     - 61.68 mW
+     - 0.45%, 0.47%
+   * - ``lrc_top``
+     - SIGNOFF FAIL, 29 passed, ``slack``
+     - -1.5 ps at 1 endpoint
+     - +9.9 ps
+     - 308.24 mW
+     - 2.27%, 2.19%
+   * - ``lrc_top_b``
+     - SIGNOFF FAIL, 30 passed, ``slack``
+     - -21.0 ps at 17 endpoints
+     - +10.6 ps
+     - 308.29 mW
+     - 2.27%, 2.19%
+
+The top's one miss is ``ld_valid`` to ``u_accept.ld_ready``::
+
+  fail setup/func/SS: -0.001468 ns (at least 0), ld_valid to u_accept.ld_ready$_SDFF_PP0_/D; 1 of 19547 endpoints miss
+
+The path carries four delay cells of hold repair, and the flow's own
+extraction had it as met. Revision B's misses are the sector return data of
+finding 25. Every other check passed at each level, drc and the timing audit
+included, and the own checks all passed: flat timing of A (+8.1 ps setup,
++8.3 ps hold between registers, 81.9 ps of skew and 401.8 ps of insertion) and
+of B (+18.8 ps, +8.3 ps, 83.4 ps, 401.2 ps), the targets, the scan shift
+through all 16 and 88 chains and the four-state reset at both levels and in
+B, the feed check, B's equivalence with A, and every fault case. Both tops
+read the partition at the 61.56 mW of an earlier run of it, 0.12 mW under the
+final one.
