@@ -63,62 +63,62 @@ only, and the partition's final report the partition alone at its ``clk`` pin.
    * - ``clk``
      - slow
      - all 24,995 registers of both levels
-     - 312.3 to 380.5
-     - 337.8
-     - 68.2
+     - 319.9 to 401.8
+     - 343.5
+     - 81.9
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
      - all 24,995 registers of both levels
-     - 157.4 to 195.8
-     - 173.6
-     - 38.4
+     - 161.0 to 210.7
+     - 174.2
+     - 49.6
      - ``build/flat/func_fast.rpt``
    * - ``clk``
      - slow
      - the top's 7,359 registers
-     - 326.0 to 380.5
-     - 344.7
-     - 54.6
+     - 334.1 to 401.8
+     - 352.2
+     - 67.7
      - ``build/pnr/lrc_top/reports/final.rpt``
    * - ``clk``
      - slow
      - 88 SRAM clock pins
-     - 315.5 to 361.4
+     - 321.6 to 381.8
      -
      -
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
      - 88 SRAM clock pins
-     - 164.3 to 193.6
+     - 166.3 to 200.1
      -
      -
      - ``build/flat/func_fast.rpt``
    * - ``ring_clk``
      - slow
      - 35 registers of the ring stop
-     - 53.2 to 53.6
-     - 53.3
-     - 0.4
+     - 38.7 to 39.7
+     - 39.3
+     - 1.0
      - ``build/flat/func_slow.rpt``
    * - ``ring_clk``
      - fast
      - 35 registers of the ring stop
-     - 26.4 to 26.7
-     - 26.5
-     - 0.3
+     - 18.3 to 19.4
+     - 18.9
+     - 1.1
      - ``build/flat/func_fast.rpt``
    * - partition ``clk``
      - slow
      - 4,409 registers of one partition
-     - 184.7 to 209.9
-     - 193.8
-     - 25.2
+     - 183.0 to 226.6
+     - 194.2
+     - 43.6
      - ``build/pnr/lrc_part/reports/final.rpt``
 
-In the flat slow run the four partitions' means are 321.4, 345.1, 350.4 and
-322.4 ps against the top's 344.7 ps. The SRAM clock pins are clocked early on
+In the flat slow run the four partitions' means are 343.7, 338.9, 345.7 and
+331.1 ps against the top's 352.2 ps. The SRAM clock pins are clocked early on
 purpose, to cover the macros' hold time.
 
 The Liberty models carry the same delay as the ``min_clock_tree_path`` and
@@ -134,23 +134,23 @@ a tree inside the block. Their tables run over the input slew from 0 to 313 ps.
      - ``ring_clk`` min (ps)
      - ``ring_clk`` max (ps)
    * - ``views/lrc_top_slow.lib``
-     - 263.2 to 311.5
-     - 341.3 to 391.5
-     - 37.0 to 84.6
-     - 39.8 to 87.3
+     - 271.4 to 321.4
+     - 361.3 to 415.6
+     - 18.0 to 60.9
+     - 20.7 to 63.4
    * - ``views/lrc_top_typical.lib``
-     - 196.7 to 240.1
-     - 253.5 to 300.5
-     - 28.0 to 69.3
-     - 29.8 to 71.3
+     - 202.2 to 245.9
+     - 269.4 to 318.6
+     - 14.0 to 52.2
+     - 16.3 to 54.3
    * - ``views/lrc_top_fast.lib``
-     - 158.8 to 196.7
-     - 205.3 to 248.0
-     - 22.9 to 58.1
-     - 24.5 to 59.7
+     - 162.5 to 200.2
+     - 220.3 to 264.6
+     - 11.8 to 44.6
+     - 14.0 to 46.5
    * - ``views/lrc_part_slow.lib``
-     - 143.8 to 185.1
-     - 179.2 to 229.6
+     - 143.1 to 185.1
+     - 195.2 to 245.7
      -
      -
 
@@ -384,13 +384,13 @@ straps cross its M5 stripes. The drops of the two levels therefore add.
    * - Top
      - 2.5%
      - 2.27%
-     - 2.18%
+     - 2.19%
      - line buffer straps and north M6 pair
    * - Partition
      - 0.5%
+     - 0.45%
      - 0.47%
-     - 0.38%
-     - 0.24 um straps centred on each macro
+     - 0.24 um straps centred on each macro, tree buffers on straps
 
 The figures are those of the run record Static IR drop at the bumps and
 crossings, section Results. Together the levels reach 2.74% on ``VDD``. Both
@@ -566,9 +566,9 @@ the cell in them is still ``lrc_top``.
 On the routed database now in ``build/pnr/lrc_top_b``, B's views pass the same
 check as A's, with 3,530 LEF pins against 3,530 in the DEF and the same counts
 of pins and arcs as A's models. The ``max_clock_tree_path`` of ``clk`` at the
-slow corner is 346.1 to 395.9 ps against A's 341.3 to 391.5 ps
+slow corner is 361.3 to 415.6 ps against A's 361.3 to 415.6 ps
 (``build/handoff/lrc_top_b/lrc_top_slow.lib``). B's flat timing over both
-levels (``make flat-timing-b``, layouts of commit ``e6032a3``) gives +42.0 ps of
-setup and +7.8 ps of hold between registers, 73.1 ps of skew and 384.7 ps of
+levels (``make flat-timing-b``, layouts of commit ``9cd1346``) gives +18.8 ps of
+setup and +8.3 ps of hold between registers, 83.4 ps of skew and 401.2 ps of
 insertion delay. Its sign-off run is recorded with A's in ``runs/signoff.csv``,
 and its limits file is its own, outside the locked limits.

@@ -6,76 +6,88 @@ one 128-byte line into a single line request, collects the returned sector pairs
 in any order in a line buffer, and writes each lane's element, aligned and sign-
 or zero-extended, back on a 1024-bit port. It is built as four identical hardened
 partitions (`lrc_part`, eight lanes each, 9 SRAMs) and a top (`lrc_top`, line
-tracking, memory ports, 8 SRAMs), 44 SRAMs in all.
+tracking, memory ports, 8 SRAMs), 44 SRAMs in all. Revision B, which moves the
+sector request and return pins to the west third of the south edge, is made by
+an ECO on revision A's routed top.
 
 ![Routed top: four partitions on the north edge, the line buffer and the band of top logic below them](doc/img/lrc_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS, each has had a
-whole sign-off run, and flat timing, the scan shift, the four-state reset and
-the target checks pass. The partition's run gave SIGNOFF PASS with all 27 checks
-that apply. The top's gave SIGNOFF OPEN: 28 checks passed, and static IR drop
-missed (4.23% on VDD and 4.00% on VSS against 2.5%). Both runs are recorded in
-`runs/signoff_first_pass.rst` and `runs/signoff.csv`.
+The design is **not signed off**. `make signoff` ran once from a clean checkout
+of commit `9cd1346` (1 h 56 min): the partition gave SIGNOFF PASS with all 29
+checks, revision A's top SIGNOFF FAIL with 29 checks passed and setup 1.5 ps
+short at one of 19,547 endpoints, and revision B's top SIGNOFF FAIL with 30
+checks passed and its sector return data 21.0 ps short. Flat timing of both
+revisions, the scan shift, the four-state reset, the target checks, the feed
+check and B's equivalence with A all pass. No level has had a `--release` run,
+so there is no release yet. The runs are recorded in `runs/signoff.csv` and
+`runs/signoff_closure.rst`.
 
 The RTL is frozen at commit `67cf1a9`. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures come from the partition's layout of commit `6c5eb4f`, the top's of
-commit `9d14d64` and the sign-off runs on them (`runs/signoff.csv`), unless the
-last column names another run. Runs are recorded in `runs/`.
+Figures come from the layouts that `make signoff` built from a clean checkout of
+commit `9cd1346` and from the runs it made on them (`runs/signoff.csv`,
+`runs/signoff_closure.rst`), unless the last column names another run. Later
+commits change only documents and records. Revision B's figures are taken with
+B's budgets (sector return inputs 515 ps, writeback outputs 469 ps).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.067 GHz (0.937 ns) | partition sign-off: +40.7 ps setup (slow), +7.9 ps hold (fast); top sign-off: +45.2 ps setup, +12.9 ps hold; flat over both levels: +32.0 ps setup, +8.1 ps hold between registers (5% OCV, 28 ps setup uncertainty) | sign-off `slack`, flat timing (`runs/flat_timing.rst`) |
+| Clock `clk` | 1.067 GHz (0.937 ns) | partition +14.8 ps setup (slow), +8.6 ps hold (fast); top A -1.5 ps setup at 1 endpoint (miss), +9.9 ps hold; top B -21.0 ps setup at 17 endpoints (miss), +10.6 ps hold; flat A +8.1 ps / +8.3 ps, flat B +18.8 ps / +8.3 ps between registers (5% OCV, 28 ps setup uncertainty) | sign-off `slack`, `make flat-timing`, `make flat-timing-b` |
 | Throughput | one fully coalesced 32-bit load per 2 cycles | 2.0 cycles per load; 2.0 at 48 cycles of return latency | bench `+test=workload`, `+test=latency48` |
 | Return to writeback | at most 12 cycles | 9 cycles | bench `+test=workload` |
-| Cells | about 127,000 as placed | 147,407 placed (4 x 24,149 + 50,811), 16.1% over; 108,345 synthesized | `make targets` |
+| Cells | about 127,000 as placed | 152,433 placed (4 x 25,034 + 52,297), 20.0% over (miss, listed); 108,297 synthesized; B adds 84 | `scripts/cell_count.py` (`runs/cell_count.rst`) |
 | In-flight lines `LINES` | 32 planned, 24 to 48 accepted | 48 | synthesis at 24, 32 and 48 lines |
-| Utilization | 48% per partition | 48.5% (cells and taps over the core less macros), 54.1% by sign-off's rule (macros counted) | `make targets` |
+| Utilization | 48% per partition | 49.0% (cells and taps over the core less macros), 54.6% with the macros | `make targets` |
+| Outline | partition at most 8,750 um2, top at most 56,500 um2 | 8,669.6 and 55,927.0 um2 | sign-off `goals` |
 | Channels between partitions | at most 8 um | 4.32, 7.94 and 4.32 um | `make targets` |
-| Clock skew, insertion | 100 ps, 595 ps, over every register of both levels | 68.7 ps, 398.1 ps at the slow corner (partition alone 40.0 ps, 231.1 ps) | flat timing |
+| Clock skew, insertion | 100 ps, 595 ps, over every register of both levels | A 81.9 ps, 401.8 ps; B 83.4 ps, 401.2 ps at the slow corner (partition alone 43.6 ps) | `make flat-timing`, `make flat-timing-b` |
 | SLVT share | at most 28% of cells | partition 0.1%, top 0.2% | `make targets` |
 | Layers | partitions M1-M5, top M1-M7, M8-M9 power | held by sign-off's routing check and the floorplan check | sign-off `routing` |
-| Scan | every chain flushed | 16 chains in the partition, 88 at the top (64 through the partitions), all pass | `make scan-shift` |
-| Reset | no control output unknown after reset | 2 of 2 at the partition, 4 of 4 at the top | `make reset-x` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28/30, 16/20; top 26/30, 20/20 | sign-off `mutants`, in CI |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.40% VDD, 0.35% VSS (pass, fed over its M5 pins); top 4.23% VDD, 4.00% VSS (miss, fed over its M9 pins, with each partition drawing 67.97 mW) | sign-off `ir` (`runs/part_supply_grid.rst`) |
-| Power | reported | partition 67.97 mW; top 346.35 mW with its four partitions | sign-off `power` |
-| Revision B | sector pins to the west third, at most about 570 cells | trial on the placed top: 127 cells added, none moved | `make revision-b-trial` (`runs/revision_b_trial.rst`) |
+| Scan | every chain flushed | 16 chains in the partition, 88 at the top (64 through the partitions) in A and B, all pass; the top's own scan outputs are gated with `scan_mode` | `make scan-shift`, `make scan-shift-b` |
+| Reset | no control output unknown after reset | 2 of 2 at the partition, 4 of 4 at the top in A and B | `make reset-x`, `make reset-x-b` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 29/30, 18/20; top 26/30, 20/20 (four survivors argued equivalent) | sign-off `mutants` (`runs/mutants.rst`) |
+| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.45% VDD, 0.47% VSS (fed at the top's M6 crossings); top 2.27% VDD, 2.19% VSS in A and B (fed at 24 bumps a rail, 16 um pads); 2.74% at most in all | sign-off `ir` (`runs/ir_closure.rst`) |
+| Register file power | at least 1.6 mW (64x64) and 0.7 mW (32x46), as the IR budget takes | lowest 5.877 mW (64x64) and 5.879 mW (32x46) on the workload | `make targets` |
+| Power | reported | partition 61.68 mW; top 308.24 mW (A), 308.29 mW (B) with four partitions at 61.56 mW | sign-off `power` |
+| Revision B | sector pins to the west third, at most 3% of cells added or moved, frozen tree and placement | 84 cells added, none moved, resized or removed (0.16%); tree, macros and partitions frozen (sign-off `frozen` 9 of 9); equal to A; sector return 21.0 ps short (miss) | `make revision-b`, `make eq-revision-b`, sign-off `frozen`, `goals` (`runs/revision_b_eco.rst`) |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/spec.rst`), interface specification (`doc/interface.rst`),
-  review table with sixteen findings (`doc/design_review.rst`), integration
-  notes and the line tracking protocol models (`make model`, outside CI).
+  review table with 25 findings (`doc/design_review.rst`), integration notes
+  of both revisions (`doc/integration.rst`), revision B's plan
+  (`doc/revision_b.rst`) and the line tracking protocol models (`make model`,
+  outside CI).
 - RTL of both levels, frozen; the reference model and the self-checking bench,
-  with coverage and mutants judged in CI.
-- Constraints of both modes at both levels; floorplan, power grid, scan, clock
-  tree, routing, fill and GDS at both levels; the partition's views for the top.
-- Flat timing, the scan shift simulation, the four-state reset simulation and
-  the target checks, each seen to fail on planted faults.
-- The partition's IR drop (0.40% against 0.5%) and the trial of revision B's
-  pin move.
+  with coverage and mutants judged in CI (`runs/mutants.rst`).
+- The partition at SIGNOFF PASS, with its IR drop at 0.47% against its 0.5%
+  share, fed only where the top's M6 straps cross its stripes.
+- The top's IR drop at 2.27% against its 2.5% share, fed at its bumps
+  (`runs/ir_closure.rst`), and every other check of both tops but `slack`.
+- Revision B as a scripted ECO on A's routed top (`make revision-b`), with its
+  own constraints, limits and sign-off configuration, proved equal to A.
+- The hand-off views of every level and revision (`make handoff`), committed
+  in `views/` and held equal to the built ones by sign-off.
+- Flat timing, the scan shift and four-state reset simulations and the target
+  checks at both levels and in B, each seen to fail on planted faults.
+- `make signoff` from a clean checkout, end to end.
 
-Open (each miss with its figure is in `signoff/pending`):
-- The top's static IR drop (4.23% against 2.5%), worst at the line buffer's
-  SRAMs, which want the partition's cure: short M5 straps over each macro,
-  joined to the M6 straps above. The sign-off runs are fed over whole supply
-  pins, not yet at the bump pads and M6 crossings that the plan names. Each
-  register file draws its Liberty's own power with the specification's 1.6 mW
-  (64x64) or 0.7 mW (32x46) added, 7.5 and 6.6 mW in the runs, where the
-  specification gives those figures as the macros' whole share; the limits are
-  left as they stand.
-- The cell count is 16% over the specification's about 127,000 as placed.
-- Revision B itself: its configuration and the ECO. The trial of its pin move
-  on revision A's placed top added 127 cells and moved none.
-- `make signoff` from a clean checkout has not been run end to end. Each of its
-  parts (the flow, both sign-off runs, the own checks and their fault cases)
-  was run on this commit's scripts.
+Open (each with its figure in `signoff/pending`):
+- Revision A's top misses setup by 1.5 ps at one endpoint (`ld_valid` to
+  `u_accept.ld_ready`), behind four delay cells of hold repair. An ECO on the
+  routed top is the next step.
+- Revision B's sector return data misses setup by 21.0 ps at 17 endpoints. The
+  registers behind the return clock gate are clocked about 37 ps early, so
+  the ports' hold padding fills the window (design review, finding 25).
+- The cell count is 20% over the requirements' estimate; the specification
+  now plans about 152,000 cells as placed (`runs/cell_count.rst`).
+- Release 1.0: no `--release` run yet, since both tops must pass first.
+- Revision B's limits file stands outside the locked limits.
 
 ## Building and testing
 
@@ -88,11 +100,13 @@ and equivalence tools, whose versions and roles are in `tools/README.rst`.
 |---|---|
 | `bash .ci/run` | the test command: lint, bench with mutants and coverage at both levels, synthesis, the partition's flow through placement with the floorplan check, its faults and the placement guards, equivalence of the placed partition with its RTL, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
-| `make flow` | both levels to GDS, with the partition's views |
-| `make flat-timing`, `make targets` | flat timing of both levels, and the targets that sign-off does not measure |
-| `make scan-shift`, `make reset-x` | the gate simulations of the routed netlists |
-| `make revision-b-trial` | revision B's pin move tried on revision A's placed top |
+| `make flow` | both levels to GDS, with the partition's and the top's views |
+| `make revision-b`, `make eq-revision-b` | revision B by ECO on revision A's routed top, and its equivalence with A |
+| `make handoff`, `make views` | the hand-off of each level and revision in `build/handoff`, and the committed copies of the views in `views/` |
+| `make power-sources`, `make power-sources-check` | the IR drop runs' feed points from the routed grids, and their check against the committed files |
+| `make flat-timing`, `make flat-timing-b`, `make targets` | flat timing of both levels for each revision, and the targets that sign-off does not measure |
+| `make scan-shift`, `make reset-x`, `make scan-shift-b`, `make reset-x-b` | the gate simulations of the routed netlists |
 | `make model` | the protocol models (about 18 minutes) |
-| `make signoff` | every level from a clean checkout, the sign-off command at both levels, then the project's own checks and their fault cases |
+| `make signoff` | every level and revision B from a clean checkout, the sign-off command at each with `--record`, then the project's own checks and their fault cases |
 
 `build/` holds every generated file and is not committed.
