@@ -8,7 +8,7 @@ proc design_settings {} {
 
 # Repair on the routed layout, extracted with the kit's rules, with the hold cells let in as in
 # the flow's other hold repairs
-proc routed_repair {hold_margin slew_margin} {
+proc routed_repair {hold_margin slew_margin {setup_margin 0}} {
   repair_routed_timing -extract_args "-ext_model_file $::platform/rcx_patterns.rules" \
-    -hold_margin $hold_margin -design_args "-slew_margin $slew_margin"
+    -setup_margin $setup_margin -hold_margin $hold_margin -design_args "-slew_margin $slew_margin"
 }
