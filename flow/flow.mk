@@ -128,11 +128,13 @@ $(eval $(call pnr_stage,TOP,7_cts,flow/cts.tcl,$(TOP_PNR)/6_place.odb $(TOP_ROUT
 # routes, the sector return ports' hold paths still lost 15 ps in detailed routing, so the top
 # repairs hold and slew once more on its extracted routes, keeping 10 ps and 10%.
 # Setup at the top came out of detailed routing up to 38 ps worse than on the global routes, so
-# the top repairs setup there to a 30 ps margin.
+# the top repairs setup there to a 30 ps margin, and again on its extracted routes to 25 ps.
+# At 10 ps there, revision B's sector return came out 4 ps short after its pin move, which
+# took up to 44 ps from those paths.
 $(eval $(call pnr_stage,TOP,8_grt,flow/grt.tcl,$(TOP_PNR)/7_cts.odb $(TOP_ROUTE_COMMON),,\
     $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS) SLEW_MARGIN=10 SETUP_MARGIN=30))
 $(eval $(call pnr_stage,TOP,9_drt,flow/drt.tcl,$(TOP_PNR)/8_grt.odb $(TOP_ROUTE_COMMON),,\
-    $(ROUTE_SETTINGS) ROUTED_REPAIR=1 SLEW_MARGIN=10))
+    $(ROUTE_SETTINGS) ROUTED_REPAIR=1 SLEW_MARGIN=10 ROUTED_SETUP_MARGIN=25))
 $(eval $(call pnr_stage,TOP,final,flow/finish.tcl,$(TOP_PNR)/9_drt.odb $(TOP_ROUTE_COMMON),\
     $(TOP_PNR)/final.v $(TOP_PNR)/final.spef,$(ROUTE_SETTINGS)))
 

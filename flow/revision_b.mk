@@ -10,7 +10,7 @@ REVB_ENV := $(filter-out RESULTS_DIR=% REPORTS_DIR=% SDC_FILE=%,$(TOP_ENV)) \
 REVB_START := $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef
 REVB_COMMON := flow/report.tcl flow/lrc_top/revision_b_setup.tcl $(REVB_SDC) $(PART_VIEWS)
 REVB_SETTINGS := $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS) SLEW_MARGIN=10 \
-    START_ODB=$(TOP_PNR)/final.odb START_SPEF=$(TOP_PNR)/final.spef
+    START_ODB=$(TOP_PNR)/final.odb START_SPEF=$(TOP_PNR)/final.spef ROUTED_SETUP_MARGIN=10
 
 $(eval $(call pnr_stage,REVB,1_pins,flow/lrc_top/revision_b_pins.tcl,$(REVB_START) $(REVB_COMMON),\
     $(REVB_PNR)/start_cells.txt,$(REVB_SETTINGS)))

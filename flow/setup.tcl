@@ -49,7 +49,7 @@ source $platform/setRC.tcl
 # Settings of the router's own, if the tools give any, for a design just linked, and its repair
 # of a routed layout on extracted parasitics, where it has one
 proc design_settings {} {}
-proc routed_repair {hold_margin slew_margin} { error "the router gives no repair of a routed layout" }
+proc routed_repair {hold_margin slew_margin {setup_margin 0}} { error "the router gives no repair of a routed layout" }
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 
 # Scan twin of a plain flop: DFFHQNxN becomes SDFHxN, and DFFHQx4 SDFHx4 behind an inverter.
