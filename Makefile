@@ -51,7 +51,7 @@ endef
 
 FORCE:
 
-.PHONY: FORCE lint synth model flow flow-ci flow-missing eq early early-part early-top bench bench-part bench-top ci signoff clean
+.PHONY: FORCE lint synth model flow flow-ci flow-missing eq early early-part early-top bench bench-part bench-top ci signoff release clean
 
 # Lint
 lint: $(SYNTH_DIR)/lint_part.log $(SYNTH_DIR)/lint_top.log
@@ -203,6 +203,22 @@ signoff: $(if $(FLOW_SIGNOFF_TARGETS),$(FLOW_SIGNOFF_TARGETS),flow-missing)
 	wait $$top || status=1; cat $(BUILD)/signoff_lrc_top.log; \
 	wait $$top_b || status=1; cat $(BUILD)/signoff_lrc_top_b.log; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# Release runs of every level and of revision B, after make signoff has recorded the figures that
+# they are compared with. Each run writes to a folder of its own, so that the recorded runs'
+# reports stay; the tops read the partition's recorded run.
+release:
+	mkdir -p $(BUILD)/release; status=0; \
+	$(SIGNOFF) run signoff/lrc_part.toml $(SIGNOFF_JOBS) --release --out $(BUILD)/release/lrc_part \
+	    > $(BUILD)/release_lrc_part.log 2>&1 & part=$$!; \
+	$(SIGNOFF) run signoff/lrc_top.toml $(SIGNOFF_JOBS) --release --out $(BUILD)/release/lrc_top \
+	    > $(BUILD)/release_lrc_top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/lrc_top_b.toml $(SIGNOFF_JOBS) --release --out $(BUILD)/release/lrc_top_b \
+	    > $(BUILD)/release_lrc_top_b.log 2>&1 & top_b=$$!; \
+	wait $$part || status=1; tail -n 3 $(BUILD)/release_lrc_part.log; \
+	wait $$top || status=1; tail -n 3 $(BUILD)/release_lrc_top.log; \
+	wait $$top_b || status=1; tail -n 3 $(BUILD)/release_lrc_top_b.log; \
 	exit $$status
 
 clean:
