@@ -1,5 +1,6 @@
 # Revision B, an ECO on revision A's routed top: the sector pins move to the west third of the
-# south edge, the signal nets are routed again around the clock tree's, and cells are only added.
+# south edge, the signal nets are routed again around the clock tree's, and cells are added; A's
+# hold padding on the sector return paths is sized down in place where hold allows.
 # The partitions keep revision A's views and GDS.
 
 REVB_PNR := $(PNR_DIR)/lrc_top_b
@@ -9,8 +10,11 @@ REVB_ENV := $(filter-out RESULTS_DIR=% REPORTS_DIR=% SDC_FILE=%,$(TOP_ENV)) \
 
 REVB_START := $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef
 REVB_COMMON := flow/report.tcl flow/lrc_top/revision_b_setup.tcl $(REVB_SDC) $(PART_VIEWS)
+# The repair on B's extracted routes aims at 25 ps of setup. Aimed at 10 ps, it reached +11.0 ps
+# by the flow's timing and -1.0 ps by sign-off's on sret_data[489]: sign-off took a reference
+# register for the mean clock arrival 7.6 ps later, and its extraction 4.5 ps more wire delay.
 REVB_SETTINGS := $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS) SLEW_MARGIN=10 \
-    START_ODB=$(TOP_PNR)/final.odb START_SPEF=$(TOP_PNR)/final.spef ROUTED_SETUP_MARGIN=10
+    START_ODB=$(TOP_PNR)/final.odb START_SPEF=$(TOP_PNR)/final.spef ROUTED_SETUP_MARGIN=25
 
 $(eval $(call pnr_stage,REVB,1_pins,flow/lrc_top/revision_b_pins.tcl,$(REVB_START) $(REVB_COMMON),\
     $(REVB_PNR)/start_cells.txt,$(REVB_SETTINGS)))

@@ -25,9 +25,9 @@ sdc = ["constraints/lrc_top_b_func.sdc"]
 name = "shift"
 sdc = ["constraints/lrc_top_b_shift.sdc"]
 
-# Revision A's routed top. Only the sector pins move and cells are only added, so the ports, the
-# logic, the clock tree, the place of every cell and the supply layers above the signal routing
-# stay as they were.
+# Revision A's routed top. Only the sector pins move, cells are added and A's hold padding on the
+# sector return paths is sized in place, so the ports, the logic, the clock tree, the place of
+# every cell and the supply layers above the signal routing stay as they were.
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]

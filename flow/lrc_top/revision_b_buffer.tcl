@@ -41,6 +41,21 @@ release_design $held
 check_placement -verbose
 estimate_parasitics -global_routing
 
+# Revision A's hold padding on the sector return paths, sized down in place where the move left
+# hold to spare at the fast corner. With A's cells only held, the repair on the extracted routes
+# reached +11.0 ps there by the flow's timing and -1.0 ps by sign-off's. The global routes read
+# those paths far later than the extracted routes do, so the sizing goes as far as hold allows,
+# with 10 ps over the flow's hold margin kept for the routes to come.
+global_route -start_incremental
+set resized [size_return_padding $results/start_cells.txt $::env(ROUTED_SETUP_MARGIN) \
+               [expr {$::env(HOLD_MARGIN) + 10}]]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/2_buffer_sized_congestion.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+set sizes [open $::env(REPORTS_DIR)/2_buffer_sized.txt w]
+foreach entry $resized { puts $sizes [join $entry " "] }
+close $sizes
+
 # New cells, which may only be buffers
 set start [dict create]
 set cells [open $results/start_cells.txt]
@@ -61,6 +76,7 @@ foreach inst [$block getInsts] {
 set report [open $::env(REPORTS_DIR)/2_buffer.rpt w]
 foreach line [list \
     "buffers: $added added" \
+    "cells of revision A sized down on the sector return paths: [llength $resized]" \
     "nets: $rerouted routed again, clock nets kept" \
     [format "setup worst slack %.1f ps (slow corner), hold %.1f ps (fast corner)" \
        [worst_slack -max -corner slow] [worst_slack -min -corner fast]]] {
