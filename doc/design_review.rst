@@ -335,18 +335,27 @@ full pass, recorded in the run records.
      - open: the file is not locked yet; the early run of B passed lock, sdc,
        constrained and exceptions with that note
    * - 25
-     - Revision B's sector return data on the top of commit ``9cd1346``. The
-       registers of ``u_line_buffer.return_data`` sit behind the return clock
-       gate and are clocked about 37 ps ahead of the registers' mean, which
-       the port budgets count from. With the minimum input delay at 0, hold at
-       the fast corner needs four or five delay cells behind each port buffer
-       (``sret_data[85]``: 340 ps of them at the slow corner), which leaves
-       the path 19.0 ps short of B's 515 ps after the move, and the ECO may
-       not take A's cells out.
-     - serious, revision B misses timing
-     - None yet. A's flow already builds the sector return against 545 ps,
-       which did not help here. The cure is to clock these registers at the
-       mean, so that hold needs less padding.
-     - B's finishing stage and sign-off slack of B
-     - open: -19.0 ps in the flow on that build, -2.3 ps on the build before
-       it
+     - Revision B's sector return data on the top of commit ``9cd1346``:
+       sign-off read -21.0 ps at 17 endpoints, each behind four or five hold
+       cells and a port buffer sized as one (``sret_data[139]``: 303 ps of
+       them at the slow corner). At the
+       fast corner those paths had 108 ps to 111 ps of hold to spare, so the
+       padding was not needed. The routed top's repair had run only with the
+       scan controls free, where setup reads about -4 ns on paths that no
+       mode times, so it never repaired setup and never took back padding
+       that the global routes' estimate had laid (their clock arrivals ran to
+       455 ps, against 402 ps once extracted). The same cause left A 1.5 ps
+       short on ``ld_valid``.
+     - serious, both tops miss timing
+     - The routed repair runs a second pass in the functional mode, which
+       repairs setup to 25 ps on A and in B's ECO, keeping hold, and B's ECO
+       sizes A's padding on the sector return paths down in place where its
+       longer wires left hold to spare (five cells). Clocking
+       the return registers at the mean, the earlier plan, was not needed:
+       they lie 37 ps from the mean reference's arrival at the slow corner
+       and the other way at the fast one, which is mostly the 5% derate on
+       each side.
+     - B's finishing stage and sign-off slack of A and B
+     - closed by sign-off's slack check: A +29.0 ps setup, +10.0 ps hold;
+       B +17.7 ps, +11.1 ps (without the sizing, -1.0 ps); the whole runs
+       are in the run record "Closing both levels to sign-off"

@@ -7,7 +7,9 @@ west third of the south edge instead of the centre third. The RTL, the
 synthesized netlist, the four partitions and every placed cell of revision A
 stay as they are. B is made by an ECO on revision A's routed top
 (``build/pnr/lrc_top/final.odb``): the pins move, the signal nets are routed
-again, and cells are only added, never moved or resized. ``make revision-b``
+again, cells are added, and revision A's hold padding on the sector return
+paths is sized down in place where the move left hold to spare; no cell is
+moved or removed. ``make revision-b``
 builds it into ``build/pnr/lrc_top_b``, up to the merged GDS, and
 ``make eq-revision-b`` proves it equal to revision A.
 
@@ -45,10 +47,10 @@ writeback paths. A's layout must leave that slack, and more on the return
 paths, since the move itself costs some of it (see Timing below). The layout
 flow therefore repairs revision A against B's budgets on these ports, with
 30 ps more on the sector return (545 ps), while sign-off times A at its own.
-Even so, the current build of B misses setup on the sector return data by
-19.0 ps in the flow, because the registers that take it are clocked about 37 ps
-ahead of the mean and their hold padding fills the window (design review,
-finding 25). Clocking them at the mean is the next step.
+On its extracted routes A is repaired to 25 ps of setup against those
+budgets. The move then took up to 44 ps from sector return paths that carry
+A's hold padding, so B's ECO sizes that padding down where its longer wires
+left hold to spare (design review, finding 25).
 
 Pins
 ====
@@ -120,17 +122,29 @@ Changes to the layout
 Cells
 -----
 
-No cell of revision A is moved, resized or removed. Every cell of A is locked
-in place and marked dont_touch while the repairs run, and the clock nets are
-marked dont_touch with them, so that a repair can only add buffers and hold
-cells, and none in the clock tree. The new cells are legalized into the free
-sites around A's cells, and the flow stops if any of them is a register. Two
+No cell of revision A is moved or removed. Every cell of A is locked in place
+and marked dont_touch while the repairs run, and the clock nets are marked
+dont_touch with them, so that a repair can only add buffers and hold cells,
+and none in the clock tree. The new cells are legalized into the free sites
+around A's cells, and the flow stops if any of them is a register. Two
 repairs add cells:
 
 * after global routing, the repair of slew, capacitance and fanout on the new
   routes;
 * after detailed routing, the repair of setup, hold and slew on the extracted
-  routes, once in the functional mode and once with the scan controls free.
+  routes, once with the scan controls free and once in the functional mode,
+  where setup is repaired to 25 ps.
+
+Between them, A's own hold cells and port buffers on a sector return path
+whose setup falls short of 25 ps are sized down, each in its own place, to a
+buffer or hold cell no wider than itself, where the path keeps 20 ps of hold
+at the fast corner (``size_return_padding`` in
+``flow/lrc_top/revision_b_setup.tcl``). A's hold repair padded those paths for
+A's pins; B's longer wires from the west third add delay at every corner, so
+part of the padding is no longer needed, and with A's cells only held the
+repair on the extracted routes reached -1.0 ps by sign-off's timing on
+``sret_data[489]``. The resized cells are listed in
+``build/pnr/lrc_top_b/reports/2_buffer_sized.txt`` and count against the 3%.
 
 Nets
 ----
@@ -381,17 +395,22 @@ the scan controls free (``make eq-revision-b``). On the first build sign-off's
 frozen, placement and goals checks passed for the frozen items and
 ``changed_cells_pct`` (0.12%), with 60 cells added and 24,671 nets rerouted by
 its count. Its early run passed the lock, sdc, constrained and exceptions
-checks on B's constraints. The slacks above are the flow's figures, and
-sign-off's timing has not been run on B.
+checks on B's constraints. The slacks in the table are the flow's figures;
+sign-off's timing of those builds was not run.
+
+On the layouts of this revision of the flow (A repaired on its extracted
+routes to 25 ps, B sizing five of A's cells), the flow reads B at +22.8 ps of
+setup and +11.6 ps of hold, and sign-off's slack check +17.7 ps and
++11.1 ps, with 80 cells added and 5 resized (0.16% of A's 52,406). The whole
+sign-off runs of both revisions are recorded in ``runs/signoff.csv`` and the
+run record "Closing both levels to sign-off".
 
 Open items
 ==========
 
-* B's whole sign-off run, which takes over an hour, has not been made.
 * ``signoff/lrc_top_b.limits.toml`` is not in the locked set. Sign-off's lock
   check passes on B with a note that its limits are its own, until they are
   locked beside A's.
-* ``flow/flow.mk`` must include ``flow/revision_b.mk``, and ``make signoff``
-  must run B's configuration after A's.
-* On A repaired at its own budgets, B keeps only 1.7 ps on the sector return,
-  so A must stay built against B's budgets, as the flow now does.
+* B's margin rests on A being built against B's budgets, 30 ps more on the
+  sector return, and on sizing A's padding: A repaired at its own budgets left
+  B only 1.7 ps on the sector return.

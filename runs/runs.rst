@@ -396,7 +396,54 @@ real ports, partitions and macros and rough logic.
      -
      - 0
      - 7,046
-
+   * - Top, setup repaired on the extracted routes in the functional mode to 10 ps
+     - Finished, extracted, GDS (B's budgets, 545 ps on the sector return); sign-off at A's budgets +30.2 ps setup, +9.9 ps hold (slack check only)
+     - 11.1
+     - 0.0
+     - 10.5
+     -
+     - 0
+     - 7,042
+   * - Revision B by ECO on that top, setup repaired to 10 ps
+     - Finished, extracted, GDS; 172 cells added; sign-off -1.0 ps at ``sret_data[489]``
+     - 11.0
+     - 0.0
+     - 11.5
+     -
+     - 0
+     - 7,055
+   * - Top, sector return built to 560 ps
+     - Global route: stopped, setup 52.3 ps short of the 30 ps margin, over the 47 ps allowed
+     - -52.3
+     - -94.5
+     - 10.1
+     - 9
+     -
+     - 6,835
+   * - Top, setup repaired on the extracted routes to 25 ps
+     - Finished, extracted, GDS (B's budgets); sign-off at A's budgets +29.0 ps setup, +10.0 ps hold (slack check only)
+     - 23.5
+     - 0.0
+     - 10.6
+     -
+     - 0
+     - 7,043
+   * - Revision B on that top, setup repaired to 25 ps, A's cells held
+     - Finished, extracted, GDS; the repair stopped at +11.0 ps, short of its target
+     - 11.0
+     - 0.0
+     - 11.5
+     -
+     - 0
+     - 7,055
+   * - Revision B on that top, A's return padding sized where hold allows
+     - Finished, extracted, GDS; 80 cells added, 5 resized (0.16%)
+     - 22.8
+     - 0.0
+     - 11.6
+     -
+     - 0
+     - 7,051
 The records beside this table explain the partition's first route, the congestion in
 the top's band, the partition's IR drop, the top's first route, the top's first sign-off
 misses, the sign-off runs of the first full pass, flat timing, the trial of revision B's

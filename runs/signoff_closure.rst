@@ -79,8 +79,8 @@ Other misses
   clock gate are clocked about 37 ps early, so hold padding at the ports fills
   the window. This stays open.
 
-Closing runs
-============
+First clean run
+===============
 
 ``make signoff`` ran from a clean checkout of commit ``9cd1346`` in 1 h 56 min
 (6,939 s), with the sign-off runs at ``-j 7``: synthesis, both levels and
@@ -130,3 +130,65 @@ through all 16 and 88 chains and the four-state reset at both levels and in
 B, the feed check, B's equivalence with A, and every fault case. Both tops
 read the partition at the 61.56 mW of an earlier run of it, 0.12 mW under the
 final one.
+
+Setup at both tops
+==================
+
+Both misses of that run had one cause. The flow's repair on the top's extracted
+routes ran only with the scan controls free, so that hold is repaired on the
+shift paths too. In that mode setup reads about -4 ns on paths that no mode
+times, and the repair gave up on setup::
+
+  [INFO RCX-0910] Routed: setup slack -3988.682, total -1192569.818, hold slack 9.438, pins at or over limits 62.
+  [INFO RCX-0970] The rounds end short of the target (setup), since setup is too far from its target for new wires to pay.
+
+A therefore left detailed routing at -20.7 ps against the budgets it is built
+to (B's on the writeback and sector return ports), and kept hold cells that
+the global routes' estimate had laid: there the clock arrivals ran to 455 ps,
+against 402 ps once extracted. On sign-off's slowest sector return paths of
+B, ``sret_data[139]`` and ``sret_data[85]``, five cells (the port buffer, sized
+as a hold cell, and four hold cells) took 303 ps at the slow corner, while
+the fast corner had 111 ps and 108 ps of hold to spare. Clocking the return
+registers at the mean, the next step that finding 25 had named, was not
+needed: they lie 37 ps ahead of the mean reference at the slow corner and
+39 ps behind it at the fast one, most of which is the 5% derate on each side.
+
+A second pass of the repair now runs in the functional mode and repairs setup
+to its margin, keeping hold. Revision B's ECO does the same, and sizes A's
+padding on the sector return paths, in place, where the move left hold to
+spare. Each step was judged by sign-off's slack check (``--only slack``,
+with ``electrical``; B also with ``frozen``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Flow, setup at B's budgets
+     - Sign-off A, setup, hold
+     - Sign-off B, setup, hold
+   * - Commit ``9cd1346``
+     - A -20.8 ps, B -19.0 ps
+     - -1.5 ps, +9.9 ps
+     - -21.0 ps, +10.6 ps
+   * - A and B to 10 ps
+     - A +11.1 ps, B -0.5 ps
+     - +30.2 ps, +9.9 ps
+     - -4.0 ps at 3 endpoints, hold met
+   * - A to 25 ps, B to 10 ps
+     - A +23.5 ps, B +11.0 ps
+     - +29.0 ps, +10.0 ps
+     - -1.0 ps at ``sret_data[489]``, +11.1 ps
+   * - B to 25 ps, A's cells held
+     - B +11.0 ps
+     -
+     - not run
+   * - B sizes A's return padding (5 cells)
+     - B +22.8 ps
+     -
+     - +17.7 ps, +11.1 ps, frozen 9 of 9
+
+Building A to 560 ps on the sector return instead (45 ps over B's budget)
+stopped at global route, 52.3 ps short of the 30 ps margin there, so A stays
+at 545 ps. On ``sret_data[489]`` the flow and sign-off differ by 12 ps: 7.6 ps
+from the reference register that each picks for the mean clock arrival, and
+4.5 ps of wire delay.
