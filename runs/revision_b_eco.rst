@@ -92,6 +92,27 @@ as the mirror image of A's row.
      - 13.9
      - 94
      - 0
+   * - B's budgets, A repaired on its routes to 25 ps
+     - mirrored
+     - limits, timing to 10 ps
+     - 11.0
+     - not kept
+     - 172
+     - 0
+   * - the same
+     - mirrored
+     - limits, timing to 25 ps, A's cells held
+     - 11.0
+     - not kept
+     - not kept
+     - 0
+   * - B's budgets, the same A (final)
+     - mirrored
+     - limits, A's return padding sized, timing to 25 ps
+     - 22.8
+     - 41.9
+     - 80, 5 resized
+     - 0
 
 Slacks are the flow's, in ps, setup at the slow corner and hold at the fast
 one, with B's budgets. The second run also left two pins of other nets over
@@ -115,3 +136,11 @@ On the top built from a clean checkout of commit ``e6032a3``, A's sector return
 paths had 3.5 ps with B's budgets before the move and 10.4 ps after it, and
 the ECO added 94 cells (0.19% of A's 49,978). B's whole sign-off run is the
 one that ``make signoff`` made on that commit, given in the README.
+
+On the final top, rebuilt from a clean checkout of commit ``2f25d56`` equal to
+the working build, A's sector return paths had 53.5 ps with B's budgets
+before the move and B 22.8 ps after it, by the flow's timing. Five of A's hold
+cells on those paths became buffers of the same or smaller width
+(``build/pnr/lrc_top_b/reports/2_buffer_sized.txt``), and the ECO added 80
+cells: 85 changed cells, 0.16% of A's 52,406. With A's cells held, the repair
+had stopped at +11.0 ps, which sign-off's slack check read as -1.0 ps.
