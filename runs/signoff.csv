@@ -21,35 +21,35 @@ lrc_top,bench_cycles_per_load_latency48,2
 lrc_top,bench_return_latency_cycles,9
 lrc_top,bench_steady_end_ns,550.5
 lrc_top,bench_steady_start_ns,213.2
-lrc_top,cell_area_um2,6821.57
+lrc_top,cell_area_um2,6827.36
 lrc_top,core_area_um2,55075.8
 lrc_top,die_area_um2,55927
 lrc_top,excepted_endpoints,56
 lrc_top,exceptions,14
-lrc_top,hold_slack_ns,0.009865
+lrc_top,hold_slack_ns,0.010029
 lrc_top,max_delays_ns,0.937
 lrc_top,period_ns,0.937
-lrc_top,power_mw,308.238
-lrc_top,setup_slack_ns,-0.001468
+lrc_top,power_mw,308.262
+lrc_top,setup_slack_ns,0.029017
 lrc_top,synth_cells,33997
 lrc_top,timed_endpoints,41514
-lrc_top,wire_length_um,719491
+lrc_top,wire_length_um,719778
 lrc_top_b,bench_cycles_per_load,2
 lrc_top_b,bench_cycles_per_load_latency48,2
 lrc_top_b,bench_return_latency_cycles,9
 lrc_top_b,bench_steady_end_ns,550.5
 lrc_top_b,bench_steady_start_ns,213.2
-lrc_top_b,cell_area_um2,6830.54
-lrc_top_b,changed_cells_pct,0.160621
+lrc_top_b,cell_area_um2,6835.07
+lrc_top_b,changed_cells_pct,0.162195
 lrc_top_b,core_area_um2,55075.8
 lrc_top_b,die_area_um2,55927
 lrc_top_b,excepted_endpoints,56
 lrc_top_b,exceptions,14
-lrc_top_b,hold_slack_ns,0.0106
+lrc_top_b,hold_slack_ns,0.011051
 lrc_top_b,max_delays_ns,0.937
 lrc_top_b,period_ns,0.937
-lrc_top_b,power_mw,308.289
-lrc_top_b,setup_slack_ns,-0.020991
+lrc_top_b,power_mw,308.394
+lrc_top_b,setup_slack_ns,0.017676
 lrc_top_b,synth_cells,33997
 lrc_top_b,timed_endpoints,41514
-lrc_top_b,wire_length_um,744376
+lrc_top_b,wire_length_um,742567
