@@ -63,9 +63,9 @@ only, and the partition's final report the partition alone at its ``clk`` pin.
    * - ``clk``
      - slow
      - all 24,995 registers of both levels
-     - 319.9 to 401.8
+     - 319.9 to 402.0
      - 343.5
-     - 81.9
+     - 82.1
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
@@ -77,21 +77,21 @@ only, and the partition's final report the partition alone at its ``clk`` pin.
    * - ``clk``
      - slow
      - the top's 7,359 registers
-     - 334.1 to 401.8
+     - 334.1 to 402.0
      - 352.2
-     - 67.7
+     - 67.9
      - ``build/pnr/lrc_top/reports/final.rpt``
    * - ``clk``
      - slow
      - 88 SRAM clock pins
-     - 321.6 to 381.8
+     - 321.7 to 381.9
      -
      -
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
      - 88 SRAM clock pins
-     - 166.3 to 200.1
+     - 166.3 to 200.2
      -
      -
      - ``build/flat/func_fast.rpt``
@@ -135,7 +135,7 @@ a tree inside the block. Their tables run over the input slew from 0 to 313 ps.
      - ``ring_clk`` max (ps)
    * - ``views/lrc_top_slow.lib``
      - 271.4 to 321.4
-     - 361.3 to 415.6
+     - 361.5 to 415.8
      - 18.0 to 60.9
      - 20.7 to 63.4
    * - ``views/lrc_top_typical.lib``
@@ -566,9 +566,9 @@ the cell in them is still ``lrc_top``.
 On the routed database now in ``build/pnr/lrc_top_b``, B's views pass the same
 check as A's, with 3,530 LEF pins against 3,530 in the DEF and the same counts
 of pins and arcs as A's models. The ``max_clock_tree_path`` of ``clk`` at the
-slow corner is 361.3 to 415.6 ps against A's 361.3 to 415.6 ps
+slow corner is 362.2 to 416.3 ps against A's 361.5 to 415.8 ps
 (``build/handoff/lrc_top_b/lrc_top_slow.lib``). B's flat timing over both
-levels (``make flat-timing-b``, layouts of commit ``9cd1346``) gives +18.8 ps of
-setup and +8.3 ps of hold between registers, 83.4 ps of skew and 401.2 ps of
+levels (``make flat-timing-b``, layouts of commit ``2f25d56``) gives +38.5 ps of
+setup and +8.3 ps of hold between registers, 83.0 ps of skew and 402.5 ps of
 insertion delay. Its sign-off run is recorded with A's in ``runs/signoff.csv``,
 and its limits file is its own, outside the locked limits.

@@ -192,3 +192,82 @@ stopped at global route, 52.3 ps short of the 30 ps margin there, so A stays
 at 545 ps. On ``sret_data[489]`` the flow and sign-off differ by 12 ps: 7.6 ps
 from the reference register that each picks for the mean clock arrival, and
 4.5 ps of wire delay.
+
+Closing runs
+============
+
+``make signoff`` ran from a clean checkout of commit ``2f25d56`` in 2 h 33 min
+(9,180 s), with the sign-off runs at ``-j 7`` on a machine that also ran the
+test command and, for the last 30 minutes, two of the release runs below.
+It rebuilt layouts equal, byte for byte, to the working build's, and every run
+gave SIGNOFF PASS with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (slow)
+     - Hold (fast)
+     - Power
+     - IR drop (VDD, VSS)
+   * - ``lrc_part``
+     - SIGNOFF PASS, 29 checks
+     - +14.8 ps
+     - +8.6 ps
+     - 61.67 mW
+     - 0.45%, 0.47%
+   * - ``lrc_top``
+     - SIGNOFF PASS, 30 checks
+     - +29.0 ps
+     - +10.0 ps
+     - 308.26 mW
+     - 2.27%, 2.19%
+   * - ``lrc_top_b``
+     - SIGNOFF PASS, 31 checks
+     - +17.7 ps
+     - +11.1 ps
+     - 308.39 mW
+     - 2.27%, 2.19%
+
+Excerpts::
+
+  SIGNOFF PASS lrc_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS lrc_top: 30 passed; not applicable: frozen, antenna, faults, record
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lrc_top_b: 31 passed; not applicable: antenna, faults, record
+
+B's goals hold ``changed_cells_pct`` at 0.1622 (at most 3) and its frozen
+check passed 9 of 9. The project's own checks then passed: flat timing of A
+(+31.0 ps setup, +8.3 ps hold between registers, 82.1 ps of skew, 402.0 ps of
+insertion) and of B (+38.5 ps, +8.3 ps, 83.0 ps, 402.5 ps), the targets
+(register files lowest 5.877 mW and 5.879 mW, partition utilization 49.0%),
+the scan shift through 16 and 88 chains in A and B, the four-state reset, the
+feed check, B's equivalence with A (eqcheck, EQUIVALENT) and every fault
+case. The top still reads the partition at 61.56 mW, 0.11 mW under its final
+figure.
+
+Release runs
+============
+
+The release runs use ``make release``'s command lines, each with its own
+folder under ``build/release``, in the same checkout after ``make signoff``
+had recorded the figures; they were started one at a time as each recorded
+run ended, so that they overlapped it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time
+   * - ``lrc_part``
+     - SIGNOFF PASS, 30 checks (``record`` 19 of 19)
+     - 2,830 s
+   * - ``lrc_top``
+     - not ended when recorded
+     -
+   * - ``lrc_top_b``
+     - not ended when recorded
+     -

@@ -12,14 +12,14 @@ an ECO on revision A's routed top.
 
 ![Routed top: four partitions on the north edge, the line buffer and the band of top logic below them](doc/img/lrc_top_routed.png)
 
-The design is **not signed off**. `make signoff` ran once from a clean checkout
-of commit `9cd1346` (1 h 56 min): the partition gave SIGNOFF PASS with all 29
-checks, revision A's top SIGNOFF FAIL with 29 checks passed and setup 1.5 ps
-short at one of 19,547 endpoints, and revision B's top SIGNOFF FAIL with 30
-checks passed and its sector return data 21.0 ps short. Flat timing of both
-revisions, the scan shift, the four-state reset, the target checks, the feed
-check and B's equivalence with A all pass. No level has had a `--release` run,
-so there is no release yet. The runs are recorded in `runs/signoff.csv` and
+Every level is **signed off**. `make signoff` ran from a clean checkout of
+commit `2f25d56` in 2 h 33 min: the partition, revision A's top and revision
+B's top each gave SIGNOFF PASS (29, 30 and 31 checks) in runs recorded in
+`runs/signoff.csv`, and flat timing of both revisions, the scan shift, the
+four-state reset, the target checks, the feed check and B's equivalence with A
+all passed. The partition also passed its `--release` run (30 checks) on
+the same checkout; the release runs of both tops had not ended when this
+README was written, so there is no release 1.0 yet. The runs are recorded in
 `runs/signoff_closure.rst`.
 
 The RTL is frozen at commit `67cf1a9`. A later RTL change needs a reason from a
@@ -27,23 +27,24 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures come from the layouts that `make signoff` built from a clean checkout of
-commit `9cd1346` and from the runs it made on them (`runs/signoff.csv`,
+Figures come from the layouts that `make signoff` built from a clean checkout
+of commit `2f25d56` and from the runs it made on them (`runs/signoff.csv`,
 `runs/signoff_closure.rst`), unless the last column names another run. Later
-commits change only documents and records. Revision B's figures are taken with
-B's budgets (sector return inputs 515 ps, writeback outputs 469 ps).
+commits change only documents, records, the layout picture and the release
+target. Revision B's figures are taken with B's budgets (sector return inputs
+515 ps, writeback outputs 469 ps).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.067 GHz (0.937 ns) | partition +14.8 ps setup (slow), +8.6 ps hold (fast); top A -1.5 ps setup at 1 endpoint (miss), +9.9 ps hold; top B -21.0 ps setup at 17 endpoints (miss), +10.6 ps hold; flat A +8.1 ps / +8.3 ps, flat B +18.8 ps / +8.3 ps between registers (5% OCV, 28 ps setup uncertainty) | sign-off `slack`, `make flat-timing`, `make flat-timing-b` |
+| Clock `clk` | 1.067 GHz (0.937 ns) | partition +14.8 ps setup (slow), +8.6 ps hold (fast); top A +29.0 ps, +10.0 ps; top B +17.7 ps, +11.1 ps; flat A +31.0 ps / +8.3 ps, flat B +38.5 ps / +8.3 ps between registers (5% OCV, 28 ps setup uncertainty) | sign-off `slack`, `make flat-timing`, `make flat-timing-b` |
 | Throughput | one fully coalesced 32-bit load per 2 cycles | 2.0 cycles per load; 2.0 at 48 cycles of return latency | bench `+test=workload`, `+test=latency48` |
 | Return to writeback | at most 12 cycles | 9 cycles | bench `+test=workload` |
-| Cells | about 127,000 as placed | 152,433 placed (4 x 25,034 + 52,297), 20.0% over (miss, listed); 108,297 synthesized; B adds 84 | `scripts/cell_count.py` (`runs/cell_count.rst`) |
+| Cells | about 127,000 as placed | 152,542 placed (4 x 25,034 + 52,406), 20.1% over (miss, listed); 108,297 synthesized; B adds 80 and resizes 5 | `make targets`, `scripts/cell_count.py` (`runs/cell_count.rst`, on the layouts of `9cd1346`) |
 | In-flight lines `LINES` | 32 planned, 24 to 48 accepted | 48 | synthesis at 24, 32 and 48 lines |
 | Utilization | 48% per partition | 49.0% (cells and taps over the core less macros), 54.6% with the macros | `make targets` |
 | Outline | partition at most 8,750 um2, top at most 56,500 um2 | 8,669.6 and 55,927.0 um2 | sign-off `goals` |
 | Channels between partitions | at most 8 um | 4.32, 7.94 and 4.32 um | `make targets` |
-| Clock skew, insertion | 100 ps, 595 ps, over every register of both levels | A 81.9 ps, 401.8 ps; B 83.4 ps, 401.2 ps at the slow corner (partition alone 43.6 ps) | `make flat-timing`, `make flat-timing-b` |
+| Clock skew, insertion | 100 ps, 595 ps, over every register of both levels | A 82.1 ps, 402.0 ps; B 83.0 ps, 402.5 ps at the slow corner (partition alone 43.6 ps) | `make flat-timing`, `make flat-timing-b` |
 | SLVT share | at most 28% of cells | partition 0.1%, top 0.2% | `make targets` |
 | Layers | partitions M1-M5, top M1-M7, M8-M9 power | held by sign-off's routing check and the floorplan check | sign-off `routing` |
 | Scan | every chain flushed | 16 chains in the partition, 88 at the top (64 through the partitions) in A and B, all pass; the top's own scan outputs are gated with `scan_mode` | `make scan-shift`, `make scan-shift-b` |
@@ -52,8 +53,8 @@ B's budgets (sector return inputs 515 ps, writeback outputs 469 ps).
 | Mutants | 85% of 30, 70% of 20 in control | partition 29/30, 18/20; top 26/30, 20/20 (four survivors argued equivalent) | sign-off `mutants` (`runs/mutants.rst`) |
 | Static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.45% VDD, 0.47% VSS (fed at the top's M6 crossings); top 2.27% VDD, 2.19% VSS in A and B (fed at 24 bumps a rail, 16 um pads); 2.74% at most in all | sign-off `ir` (`runs/ir_closure.rst`) |
 | Register file power | at least 1.6 mW (64x64) and 0.7 mW (32x46), as the IR budget takes | lowest 5.877 mW (64x64) and 5.879 mW (32x46) on the workload | `make targets` |
-| Power | reported | partition 61.68 mW; top 308.24 mW (A), 308.29 mW (B) with four partitions at 61.56 mW | sign-off `power` |
-| Revision B | sector pins to the west third, at most 3% of cells added or moved, frozen tree and placement | 84 cells added, none moved, resized or removed (0.16%); tree, macros and partitions frozen (sign-off `frozen` 9 of 9); equal to A; sector return 21.0 ps short (miss) | `make revision-b`, `make eq-revision-b`, sign-off `frozen`, `goals` (`runs/revision_b_eco.rst`) |
+| Power | reported | partition 61.67 mW; top 308.26 mW (A), 308.39 mW (B) with four partitions at 61.56 mW | sign-off `power` |
+| Revision B | sector pins to the west third, at most 3% of cells added or moved, frozen tree and placement | 80 cells added and 5 of A's hold cells resized in place, none moved or removed (0.16%); tree, macros and partitions frozen (sign-off `frozen` 9 of 9); equal to A | `make revision-b`, `make eq-revision-b`, sign-off `frozen`, `goals` (`runs/revision_b_eco.rst`) |
 
 ## What is closed and what is open
 
@@ -65,29 +66,30 @@ Closed:
   outside CI).
 - RTL of both levels, frozen; the reference model and the self-checking bench,
   with coverage and mutants judged in CI (`runs/mutants.rst`).
-- The partition at SIGNOFF PASS, with its IR drop at 0.47% against its 0.5%
-  share, fed only where the top's M6 straps cross its stripes.
-- The top's IR drop at 2.27% against its 2.5% share, fed at its bumps
-  (`runs/ir_closure.rst`), and every other check of both tops but `slack`.
+- Every level at SIGNOFF PASS in recorded runs on the layouts of `2f25d56`:
+  the partition (IR drop 0.47% against its 0.5% share, fed only where the
+  top's M6 straps cross its stripes), revision A's top (IR drop 2.27% against
+  its 2.5% share, fed at its bumps, `runs/ir_closure.rst`) and revision B's.
+- Setup at both tops: the repair on the routed top now also runs in the
+  functional mode, and revision B's ECO sizes A's hold padding on the sector
+  return paths where the move left hold to spare (design review, finding 25;
+  `runs/signoff_closure.rst`).
 - Revision B as a scripted ECO on A's routed top (`make revision-b`), with its
   own constraints, limits and sign-off configuration, proved equal to A.
 - The hand-off views of every level and revision (`make handoff`), committed
   in `views/` and held equal to the built ones by sign-off.
 - Flat timing, the scan shift and four-state reset simulations and the target
   checks at both levels and in B, each seen to fail on planted faults.
-- `make signoff` from a clean checkout, end to end.
+- `make signoff` from a clean checkout, end to end (2 h 33 min).
+- The partition's `--release` run: SIGNOFF PASS, 30 checks.
 
-Open (each with its figure in `signoff/pending`):
-- Revision A's top misses setup by 1.5 ps at one endpoint (`ld_valid` to
-  `u_accept.ld_ready`), behind four delay cells of hold repair. An ECO on the
-  routed top is the next step.
-- Revision B's sector return data misses setup by 21.0 ps at 17 endpoints. The
-  registers behind the return clock gate are clocked about 37 ps early, so
-  the ports' hold padding fills the window (design review, finding 25).
-- The cell count is 20% over the requirements' estimate; the specification
+Open (the first two also in `signoff/pending`):
+- The cell count is 20.1% over the requirements' estimate; the specification
   now plans about 152,000 cells as placed (`runs/cell_count.rst`).
-- Release 1.0: no `--release` run yet, since both tops must pass first.
+- Release 1.0: the `--release` runs of both tops are not recorded yet.
 - Revision B's limits file stands outside the locked limits.
+- Both tops read the partition's power at 61.56 mW, from an earlier run of
+  it; the final partition draws 61.67 mW.
 
 ## Building and testing
 
@@ -108,5 +110,6 @@ and equivalence tools, whose versions and roles are in `tools/README.rst`.
 | `make scan-shift`, `make reset-x`, `make scan-shift-b`, `make reset-x-b` | the gate simulations of the routed netlists |
 | `make model` | the protocol models (about 18 minutes) |
 | `make signoff` | every level and revision B from a clean checkout, the sign-off command at each with `--record`, then the project's own checks and their fault cases |
+| `make release` | the sign-off command at each level and for revision B with `--release`, after `make signoff`, each run in `build/release` |
 
 `build/` holds every generated file and is not committed.
