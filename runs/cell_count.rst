@@ -2,9 +2,10 @@
 Cells by origin
 ===============
 
-The top of commit ``9cd1346`` places 52,297 cells from the 33,997 that
-synthesis gave it, and each partition places 25,034 from 18,575, 152,433 in
-all. Taps, fill and macros are left out, as in sign-off's count of placed
+The top of commit ``2f25d56`` places 52,406 cells from the 33,997 that
+synthesis gave it, and each partition places 25,034 from 18,575, 152,542 in
+all (52,297 and 152,433 on the layouts of commit ``9cd1346``, before the top's
+setup repair on its extracted routes). Taps, fill and macros are left out, as in sign-off's count of placed
 cells. The table gives these final figures beside those of the baseline rebuild
 of commit ``bc77a71``, which the detailed sections below still describe.
 
@@ -50,7 +51,7 @@ Origins
      - 2,958
      - 3,900
      - 7,430
-     - 8,079
+     - 8,188
    * - Setup repair
      - ``rebufferN``, ``remapN``
      - 1,015
@@ -80,10 +81,10 @@ Origins
      - 24,149
      - 25,034
      - 50,811
-     - 52,297
+     - 52,406
 
-Revision B adds 84 cells to the final top (52,381). At the final top 4,309 hold
-buffers end at scan inputs, on 2,898 of the 7,394 scan flops, and 1,105 in
+Revision B adds 80 cells to the final top and resizes 5 (52,486). At the final
+top 4,405 hold buffers end at scan inputs, on 2,918 of the 7,394 scan flops, and 1,105 in
 each partition, on 1,005 of its 4,409.
 
 The scan swap replaces each flop with its scan twin under the same name, so

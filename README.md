@@ -39,7 +39,7 @@ target. Revision B's figures are taken with B's budgets (sector return inputs
 | Clock `clk` | 1.067 GHz (0.937 ns) | partition +14.8 ps setup (slow), +8.6 ps hold (fast); top A +29.0 ps, +10.0 ps; top B +17.7 ps, +11.1 ps; flat A +31.0 ps / +8.3 ps, flat B +38.5 ps / +8.3 ps between registers (5% OCV, 28 ps setup uncertainty) | sign-off `slack`, `make flat-timing`, `make flat-timing-b` |
 | Throughput | one fully coalesced 32-bit load per 2 cycles | 2.0 cycles per load; 2.0 at 48 cycles of return latency | bench `+test=workload`, `+test=latency48` |
 | Return to writeback | at most 12 cycles | 9 cycles | bench `+test=workload` |
-| Cells | about 127,000 as placed | 152,542 placed (4 x 25,034 + 52,406), 20.1% over (miss, listed); 108,297 synthesized; B adds 80 and resizes 5 | `make targets`, `scripts/cell_count.py` (`runs/cell_count.rst`, on the layouts of `9cd1346`) |
+| Cells | about 127,000 as placed | 152,542 placed (4 x 25,034 + 52,406), 20.1% over (miss, listed); 108,297 synthesized; B adds 80 and resizes 5 | `make targets`, `scripts/cell_count.py` (`runs/cell_count.rst`) |
 | In-flight lines `LINES` | 32 planned, 24 to 48 accepted | 48 | synthesis at 24, 32 and 48 lines |
 | Utilization | 48% per partition | 49.0% (cells and taps over the core less macros), 54.6% with the macros | `make targets` |
 | Outline | partition at most 8,750 um2, top at most 56,500 um2 | 8,669.6 and 55,927.0 um2 | sign-off `goals` |
