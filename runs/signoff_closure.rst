@@ -266,8 +266,11 @@ run ended, so that they overlapped it.
      - SIGNOFF PASS, 30 checks (``record`` 19 of 19)
      - 2,830 s
    * - ``lrc_top``
-     - not ended when recorded
-     -
+     - SIGNOFF PASS, 31 checks (``record`` passed)
+     - 6,483 s
    * - ``lrc_top_b``
-     - not ended when recorded
-     -
+     - SIGNOFF PASS, 32 checks (``record`` passed)
+     - 6,163 s
+
+Excerpts of all six runs' output are in ``signoff_runs.txt`` beside this record,
+written by ``scripts/signoff_excerpt.py``.

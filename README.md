@@ -12,15 +12,15 @@ an ECO on revision A's routed top.
 
 ![Routed top: four partitions on the north edge, the line buffer and the band of top logic below them](doc/img/lrc_top_routed.png)
 
-Every level is **signed off**. `make signoff` ran from a clean checkout of
+Every level is **signed off**, and this is **release 1.0**. `make signoff` ran from a clean checkout of
 commit `2f25d56` in 2 h 33 min: the partition, revision A's top and revision
 B's top each gave SIGNOFF PASS (29, 30 and 31 checks) in runs recorded in
 `runs/signoff.csv`, and flat timing of both revisions, the scan shift, the
 four-state reset, the target checks, the feed check and B's equivalence with A
-all passed. The partition also passed its `--release` run (30 checks) on
-the same checkout; the release runs of both tops had not ended when this
-README was written, so there is no release 1.0 yet. The runs are recorded in
-`runs/signoff_closure.rst`.
+all passed. Every level also gave SIGNOFF PASS in a `--release` run on the same
+checkout (partition 30 checks, A 31, B 32), which is release 1.0. The runs
+are recorded in `runs/signoff_closure.rst`, with excerpts of their output in
+`runs/signoff_runs.txt`.
 
 The RTL is frozen at commit `67cf1a9`. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message.
@@ -30,8 +30,8 @@ report, a review finding or a failing test, named in its commit message.
 Figures come from the layouts that `make signoff` built from a clean checkout
 of commit `2f25d56` and from the runs it made on them (`runs/signoff.csv`,
 `runs/signoff_closure.rst`), unless the last column names another run. Later
-commits change only documents, records, the layout picture and the release
-target. Revision B's figures are taken with B's budgets (sector return inputs
+commits change only documents, records, the layout picture, the pending list
+and the script that excerpts the runs' output (`runs/signoff_runs.txt`). Revision B's figures are taken with B's budgets (sector return inputs
 515 ps, writeback outputs 469 ps).
 
 | Target | Specification | Measured | Run |
@@ -81,12 +81,12 @@ Closed:
 - Flat timing, the scan shift and four-state reset simulations and the target
   checks at both levels and in B, each seen to fail on planted faults.
 - `make signoff` from a clean checkout, end to end (2 h 33 min).
-- The partition's `--release` run: SIGNOFF PASS, 30 checks.
+- Release 1.0: `--release` runs at SIGNOFF PASS for the partition (30 checks),
+  revision A's top (31) and revision B's top (32).
 
-Open (the first two also in `signoff/pending`):
+Open (the first also in `signoff/pending`):
 - The cell count is 20.1% over the requirements' estimate; the specification
   now plans about 152,000 cells as placed (`runs/cell_count.rst`).
-- Release 1.0: the `--release` runs of both tops are not recorded yet.
 - Revision B's limits file stands outside the locked limits.
 - Both tops read the partition's power at 61.56 mW, from an earlier run of
   it; the final partition draws 61.67 mW.
