@@ -26,6 +26,9 @@ ROUTE_SETTINGS := CORNERS="slow fast" SETUP_MARGIN=0 HOLD_MARGIN=10 MAX_SKEW=100
 PART_ADJUSTMENTS := LAYER_ADJUSTMENTS="M2-M5 0.25"
 TOP_ADJUSTMENTS := LAYER_ADJUSTMENTS="M2-M7 0.25 M6 0.10"
 
+# Tie cells shared by up to 8 constant pins of one polarity within 10 um of wire
+TIE_SHARING := TIE_FANOUT=8 TIE_SPAN=10
+
 FLOW_COMMON := flow/setup.tcl
 
 PART_ENV := FLOW_DIR=flow PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(THREADS) \
@@ -63,7 +66,7 @@ $(eval $(call pnr_stage,PART,3_macros,flow/lrc_part/macros.tcl,$(PART_PNR)/2_sca
 $(eval $(call pnr_stage,PART,4_pdn,flow/lrc_part/pdn.tcl,$(PART_PNR)/3_macros.odb))
 $(eval $(call pnr_stage,PART,5_scan_chains,flow/scan_chains.tcl,$(PART_PNR)/4_pdn.odb))
 $(eval $(call pnr_stage,PART,6_place,flow/place.tcl,$(PART_PNR)/5_scan_chains.odb,$(PART_PNR)/6_place.v,\
-    $(PART_ADJUSTMENTS)))
+    $(PART_ADJUSTMENTS) $(TIE_SHARING)))
 
 # Clock tree, routing and the finished layout
 ROUTE_COMMON := flow/report.tcl $(PART_SDC)
@@ -116,7 +119,7 @@ $(eval $(call pnr_stage,TOP,3_macros,flow/lrc_top/macros.tcl,$(TOP_PNR)/2_scan_s
 $(eval $(call pnr_stage,TOP,4_pdn,flow/lrc_top/pdn.tcl,$(TOP_PNR)/3_macros.odb $(PART_VIEWS)))
 $(eval $(call pnr_stage,TOP,5_scan_chains,flow/scan_chains.tcl,$(TOP_PNR)/4_pdn.odb $(PART_VIEWS),,SCAN_OUT_GATE=1))
 $(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb $(PART_VIEWS),$(TOP_PNR)/6_place.v,\
-    $(TOP_ADJUSTMENTS)))
+    $(TOP_ADJUSTMENTS) $(TIE_SHARING)))
 
 # The top's clock tree, routing and finished layout, with the partitions as blocks
 TOP_ROUTE_COMMON := flow/report.tcl $(TOP_SDC) $(PART_VIEWS)

@@ -10,6 +10,67 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design
 
+# Tie cells shared
+# The repair gives every constant pin a tie cell of its own, which left 513 at the top, nearly
+# all on unused write mask and data pins of the register files. Pins of one polarity within
+# TIE_SPAN um of each other share one tie cell, up to TIE_FANOUT pins. The shared nets are
+# marked dont_touch, because any later repair would split them again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tie_loads {}
+set tie_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master]} { continue }
+  set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { continue }
+  lappend tie_cells $inst
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set box [$iterm getBBox]
+    lappend tie_loads [list $master [[$iterm getInst] getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+                         [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+}
+set tie_loads [lsort -index 0 [lsort -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $tie_loads]]]]
+set tie_groups {}
+set group {}
+foreach load $tie_loads {
+  lassign $load master owner x y
+  if {$group ne {}} {
+    set xs [concat $x [lmap item $group {lindex $item 2}]]
+    set ys [concat $y [lmap item $group {lindex $item 3}]]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$master ne [lindex $group 0 0] || [llength $group] >= $::env(TIE_FANOUT) || $span > $::env(TIE_SPAN)} {
+      lappend tie_groups $group
+      set group {}
+    }
+  }
+  lappend group $load
+}
+if {$group ne {}} { lappend tie_groups $group }
+foreach group $tie_groups {
+  if {[llength $group] < 2} { continue }
+  set shared [[lindex $group 0 4] getNet]
+  foreach load [lrange $group 1 end] {
+    set iterm [lindex $load 4]
+    $iterm disconnect
+    $iterm connect $shared
+  }
+  $shared setDoNotTouch 1
+}
+set removed 0
+foreach inst $tie_cells {
+  set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  if {[lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}] eq {}} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "tie cells: [llength $tie_cells] before sharing, [llength $tie_groups] after, $removed removed"
+
 detailed_placement
 improve_placement
 check_placement -verbose
