@@ -192,6 +192,7 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "tree buffers beside macros moved onto straps: $moved"
+source $::env(FLOW_DIR)/scan_order.tcl
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.

@@ -70,7 +70,7 @@ $(eval $(call pnr_stage,PART,6_place,flow/place.tcl,$(PART_PNR)/5_scan_chains.od
 
 # Clock tree, routing and the finished layout
 ROUTE_COMMON := flow/report.tcl $(PART_SDC)
-$(eval $(call pnr_stage,PART,7_cts,flow/cts.tcl,$(PART_PNR)/6_place.odb $(ROUTE_COMMON),,$(ROUTE_SETTINGS)))
+$(eval $(call pnr_stage,PART,7_cts,flow/cts.tcl,$(PART_PNR)/6_place.odb flow/scan_order.tcl $(ROUTE_COMMON),,$(ROUTE_SETTINGS)))
 $(eval $(call pnr_stage,PART,8_grt,flow/grt.tcl,$(PART_PNR)/7_cts.odb $(ROUTE_COMMON),,\
     $(ROUTE_SETTINGS) $(PART_ADJUSTMENTS) SLEW_MARGIN=0))
 $(eval $(call pnr_stage,PART,9_drt,flow/drt.tcl,$(PART_PNR)/8_grt.odb $(ROUTE_COMMON),,$(ROUTE_SETTINGS) ROUTED_REPAIR=0))
@@ -123,7 +123,7 @@ $(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb 
 
 # The top's clock tree, routing and finished layout, with the partitions as blocks
 TOP_ROUTE_COMMON := flow/report.tcl $(TOP_SDC) $(PART_VIEWS)
-$(eval $(call pnr_stage,TOP,7_cts,flow/cts.tcl,$(TOP_PNR)/6_place.odb $(TOP_ROUTE_COMMON) $(PART_PNR)/reports/final.rpt,,\
+$(eval $(call pnr_stage,TOP,7_cts,flow/cts.tcl,$(TOP_PNR)/6_place.odb flow/scan_order.tcl $(TOP_ROUTE_COMMON) $(PART_PNR)/reports/final.rpt,,\
     $(ROUTE_SETTINGS) PART_REPORT=$(PART_PNR)/reports/final.rpt))
 # At the top, the pins of a rebuffered net with 40 loads came out of sign-off's extraction up
 # to 9% over the 0.32 ns slew limit, and an input port's hold path 1.1 ps short at the slow
