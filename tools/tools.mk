@@ -103,8 +103,8 @@ gate_check = mkdir -p $(SCAN_DIR)/$(1) && $(PYTHON) $(2) --kit-models $(KIT_CELL
 PART_GATE_ARGS = --top lrc_part --netlist $(PART_PNR)/final.v $(addprefix --model ,$(PART_MODELS))
 TOP_GATE_ARGS = --top lrc_top --netlist $(TOP_PNR)/final.v --partition-netlist $(PART_PNR)/final.v \
     $(addprefix --model ,$(TOP_MODELS))
-PART_CHAIN_ARGS = --chain-report $(PART_PNR)/scan_chains.txt
-TOP_CHAIN_ARGS = --chain-report $(TOP_PNR)/scan_chains.txt --partition-chain-report $(PART_PNR)/scan_chains.txt
+PART_CHAIN_ARGS = --chain-report $(PART_PNR)/scan_chains_cts.txt
+TOP_CHAIN_ARGS = --chain-report $(TOP_PNR)/scan_chains_cts.txt --partition-chain-report $(PART_PNR)/scan_chains_cts.txt
 
 .PHONY: scan-shift-part scan-shift-top reset-x-part reset-x-top scan-shift-faults reset-x-faults
 
