@@ -19,6 +19,14 @@ PLACE_DENSITY := 0.6
 ROUTE_SETTINGS := CORNERS="slow fast" SETUP_MARGIN=0 HOLD_MARGIN=10 MAX_SKEW=100 MAX_INSERTION=595 \
     ROUTE_SETUP_LIMIT=47 ROUTE_HOLD_LIMIT=5
 
+# Hold is repaired to 0 ps on the tree and on the global routes, whose clock estimate ran up to
+# 53 ps late, and again on the extracted routes: to 5 ps in the partition, where sign-off read
+# the worst hold path within 1 ps of the flow, and to 10 ps at the top, whose port paths once read
+# 5.9 ps apart. The value just under 0 keeps the repair from also padding ends that meet hold
+# narrowly.
+ESTIMATED_HOLD := HOLD_MARGIN=-0.01
+PART_ROUTED_HOLD := HOLD_MARGIN=5
+
 # Share of each layer's tracks that global routing keeps back for detailed routing. In the top's
 # band M6 carries the window bus and the return data and reaches no pin, so it keeps back 10%.
 # At 25% the band overflowed east of the sector port fence, with M6 at 74% of its tracks and M2
@@ -70,10 +78,12 @@ $(eval $(call pnr_stage,PART,6_place,flow/place.tcl,$(PART_PNR)/5_scan_chains.od
 
 # Clock tree, routing and the finished layout
 ROUTE_COMMON := flow/report.tcl $(PART_SDC)
-$(eval $(call pnr_stage,PART,7_cts,flow/cts.tcl,$(PART_PNR)/6_place.odb flow/scan_order.tcl $(ROUTE_COMMON),,$(ROUTE_SETTINGS)))
+$(eval $(call pnr_stage,PART,7_cts,flow/cts.tcl,$(PART_PNR)/6_place.odb flow/scan_order.tcl $(ROUTE_COMMON),,\
+    $(ROUTE_SETTINGS) $(ESTIMATED_HOLD)))
 $(eval $(call pnr_stage,PART,8_grt,flow/grt.tcl,$(PART_PNR)/7_cts.odb $(ROUTE_COMMON),,\
-    $(ROUTE_SETTINGS) $(PART_ADJUSTMENTS) SLEW_MARGIN=0))
-$(eval $(call pnr_stage,PART,9_drt,flow/drt.tcl,$(PART_PNR)/8_grt.odb $(ROUTE_COMMON),,$(ROUTE_SETTINGS) ROUTED_REPAIR=0))
+    $(ROUTE_SETTINGS) $(PART_ADJUSTMENTS) SLEW_MARGIN=0 $(ESTIMATED_HOLD)))
+$(eval $(call pnr_stage,PART,9_drt,flow/drt.tcl,$(PART_PNR)/8_grt.odb $(ROUTE_COMMON),,\
+    $(ROUTE_SETTINGS) ROUTED_REPAIR=1 SLEW_MARGIN=0 ROUTED_SETUP_MARGIN=0 $(PART_ROUTED_HOLD)))
 $(eval $(call pnr_stage,PART,final,flow/finish.tcl,$(PART_PNR)/9_drt.odb $(ROUTE_COMMON),\
     $(PART_PNR)/final.v $(PART_PNR)/final.spef $(PART_PNR)/reports/final.rpt,$(ROUTE_SETTINGS)))
 
@@ -124,18 +134,19 @@ $(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb 
 # The top's clock tree, routing and finished layout, with the partitions as blocks
 TOP_ROUTE_COMMON := flow/report.tcl $(TOP_SDC) $(PART_VIEWS)
 $(eval $(call pnr_stage,TOP,7_cts,flow/cts.tcl,$(TOP_PNR)/6_place.odb flow/scan_order.tcl $(TOP_ROUTE_COMMON) $(PART_PNR)/reports/final.rpt,,\
-    $(ROUTE_SETTINGS) PART_REPORT=$(PART_PNR)/reports/final.rpt))
+    $(ROUTE_SETTINGS) $(ESTIMATED_HOLD) PART_REPORT=$(PART_PNR)/reports/final.rpt))
 # At the top, the pins of a rebuffered net with 40 loads came out of sign-off's extraction up
 # to 9% over the 0.32 ns slew limit, and an input port's hold path 1.1 ps short at the slow
 # corner, where the flow's own extraction read +4.8 ps. With 20 ps of hold kept on the global
 # routes, the sector return ports' hold paths still lost 15 ps in detailed routing, so the top
-# repairs hold and slew once more on its extracted routes, keeping 10 ps and 10%.
+# repairs hold and slew once more on its extracted routes, keeping 10 ps and 10%. The partition
+# does so too since hold is no longer padded ahead on its global routes.
 # Setup at the top came out of detailed routing up to 38 ps worse than on the global routes, so
 # the top repairs setup there to a 30 ps margin, and again on its extracted routes to 25 ps.
 # At 10 ps there, revision B's sector return came out 4 ps short after its pin move, which
 # took up to 44 ps from those paths.
 $(eval $(call pnr_stage,TOP,8_grt,flow/grt.tcl,$(TOP_PNR)/7_cts.odb $(TOP_ROUTE_COMMON),,\
-    $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS) SLEW_MARGIN=10 SETUP_MARGIN=30))
+    $(ROUTE_SETTINGS) $(TOP_ADJUSTMENTS) SLEW_MARGIN=10 SETUP_MARGIN=30 $(ESTIMATED_HOLD)))
 $(eval $(call pnr_stage,TOP,9_drt,flow/drt.tcl,$(TOP_PNR)/8_grt.odb $(TOP_ROUTE_COMMON),,\
     $(ROUTE_SETTINGS) ROUTED_REPAIR=1 SLEW_MARGIN=10 ROUTED_SETUP_MARGIN=25))
 $(eval $(call pnr_stage,TOP,final,flow/finish.tcl,$(TOP_PNR)/9_drt.odb $(TOP_ROUTE_COMMON),\
