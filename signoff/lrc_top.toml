@@ -85,10 +85,8 @@ files = ["model/lrc_ref.sv", "tb/lrc_tb.sv"]
 defines = { LRC_LINES = "32" }
 plusargs = ["+test=full", "+test=mixed +seed=32"]
 
-# Each partition draws what its own sign-off run measured on the workload (power_mw, 61.56 mW),
-# cells and macros together; its timing view carries no power.
-[power]
-macro_mw.lrc_part = 61.56
+# Each partition draws what its own sign-off run measured on the workload, which the power check
+# takes from that run, since the timing view carries no power.
 
 # Hand-off views, committed in views/ and held equal to the ones that make handoff builds
 [[rebuilt]]

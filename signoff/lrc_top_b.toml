@@ -96,10 +96,8 @@ files = ["model/lrc_ref.sv", "tb/lrc_tb.sv"]
 defines = { LRC_LINES = "32" }
 plusargs = ["+test=full", "+test=mixed +seed=32"]
 
-# Each partition draws what its own sign-off run measured on the workload (power_mw, 61.56 mW),
-# cells and macros together; its timing view carries no power.
-[power]
-macro_mw.lrc_part = 61.56
+# Each partition draws what its own sign-off run measured on the workload, which the power check
+# takes from that run, since the timing view carries no power.
 
 # Cells added, removed, resized or moved, as a share of revision A's placed cells, which the
 # specification holds to 3% at each level. Revision A's count is this layout's less what was
