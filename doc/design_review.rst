@@ -12,7 +12,9 @@ to 15 came from a second pass over the plan. The design already held against
 12, 13 and 15, and 14 changed the interface's wording and the bench. Each was
 checked on the built design with a directed test that also fails on a copy of
 the design or bench with the fault put in. The specification describes the
-design as fixed.
+design as fixed. Findings R1 to R5 came from the review of the plan for
+recovering cells and power in release 1.1, and each is covered by a layout or
+sign-off run.
 
 Each finding is covered by bench runs, named by their ``+test`` argument and
 described in the specification, section Verification, or by a layout run. The
@@ -332,8 +334,9 @@ full pass, recorded in the run records.
      - B has its own limits file, A's with B's two budgets, to be locked
        beside A's.
      - sign-off lock of B
-     - open: the file is not locked yet; the early run of B passed lock, sdc,
-       constrained and exceptions with that note
+     - closed: B's limits file is now among the locked files, equal to the
+       project's copy, and sign-off's lock check compares it on every run
+       of B
    * - 25
      - Revision B's sector return data on the top of commit ``9cd1346``:
        sign-off read -21.0 ps at 17 endpoints, each behind four or five hold
@@ -359,3 +362,65 @@ full pass, recorded in the run records.
      - closed by sign-off's slack check: A +29.0 ps setup, +10.0 ps hold;
        B +17.7 ps, +11.1 ps (without the sizing, -1.0 ps); the whole runs
        are in the run record "Closing both levels to sign-off"
+   * - R1
+     - Cutting the top's setup margin to the 12 ps that flow and sign-off
+       differed by on ``sret_data[489]``. B's pin move takes up to 44 ps from
+       the sector return paths and its ECO can only add and resize cells. A
+       repaired to 10 ps gave B -4.0 ps in sign-off, and A at 25 ps gave B
+       +17.7 ps, so 13 ps less leaves about +5 ps against a spread of 17 ps
+       between builds.
+     - serious, revision B fails sign-off
+     - The 25 ps margin stays on the top. Every cure is judged with B's ECO
+       and B's sign-off as well as A's.
+     - B's ECO and sign-off on the new A, with B's worst sector return slack
+       in the run record "Release 1.1"
+     - closed: the margins stay (run record "Setup margins judged again")
+   * - R2
+     - Dropping the hold repair on the global routes. After the tree stage's
+       hold repair, 120 sector return ends missed hold by up to 15.8 ps on
+       the global routes, the setup repair there (+44.9 ps) was undone to
+       protect hold, and the stage ended at -57.1 ps, past the 47 ps allowed
+       into detailed routing.
+     - serious, top flow stops
+     - Hold is still repaired on the global routes ahead of their setup
+       repair, to 0 ps, and the repair on the extracted routes keeps the
+       margin that sign-off needs.
+     - the top's global route stage report
+     - closed: the new top's global routes end at +2.9 ps setup, +3.8 ps
+       hold and 16 gcell edges over the adjusted capacity, none short of
+       tracks (run record "Hold repair margins")
+   * - R3
+     - Taking out port buffers. A top port wired straight to a partition pin
+       has no buffer or pad and fails the top's electrical check (the top
+       already needed 64 buffers on the partitions' scan outputs), the
+       partition's own check needs its buffers, and many are hold cells
+       already.
+     - moderate, no gain
+     - Counted as no gain. They stay unless a run shows sign-off accepting
+       less.
+     - sign-off's electrical check at each level
+     - closed: no port buffer removed (run record "Port buffers")
+   * - R4
+     - The plan called the 44,200 cells that the layout adds about 20% of the
+       estimate of 127,000. They are 35%, and the excess over the estimate is
+       25,500. With the port buffers kept, hold, setup, tree and tie cells
+       (36,400) would have to lose 70% to reach it, while scan padding is
+       8,800 of them.
+     - moderate, aim out of reach
+     - The figures are corrected, each cure has an expected gain, and the
+       cell count stays listed as a miss with its measured figure and cause.
+     - cells by origin before and after each cure, and the pending list
+     - closed: counts in the run records of each cure and "Cells by origin";
+       the cell count stays in the pending list
+   * - R5
+     - Crediting a shorter tree with about 10 ps of hold per 100 ps of tree.
+       Hold binds at the fast corner, where the same tree is 194 ps against
+       398 ps slow, so the gain is about 5 ps per 100 ps, under the flow's
+       10 ps hold margin.
+     - minor, gain overstated
+     - Hold gains from the tree are credited to lower skew between
+       registers, and measured.
+     - flat timing's skew and insertion at both corners, with hold padding
+       counted by origin
+     - closed: three tries at a tree with lower skew gained nothing (run
+       record "Clock tree skew and hold, three tries")

@@ -580,12 +580,15 @@ Scan and clock gating
 
 All registers are scan flops. Chains hold at most 400 flops, never mix
 clocks, and never end on a synchronizer's first stage, to keep a possibly
-metastable value off ``scan_out``. A partition has 16 chains, of 274 to 277
-flops in the placed partition. The top has 24 chains of its own, 23 on ``clk``
-(about 320 flops each) and one, chain 87, on ``ring_clk`` (35 flops).
+metastable value off ``scan_out``. A partition has 16 chains, of 236 to 302
+flops in the routed partition. The top has 24 chains of its own, 23 on ``clk``
+(up to 344 flops each) and one, chain 87, on ``ring_clk`` (35 flops).
 Partition k's chains appear at the top as chains 16k to 16k+15, and the top's
 scan ports are 88 bits wide. Chains are stitched by location after the first
-global placement, so the RTL ties every own ``scan_out`` bit to 0.
+global placement, so the RTL ties every own ``scan_out`` bit to 0. Once the
+clock tree is built, the flops of each clock are grouped by clock gate and by
+leaf of the tree, and the chains are stitched again group after group, so that
+few shift paths cross from one leaf to another and need hold buffers.
 
 The top gates both ends of the partitions' chains with ``scan_mode``
 (``scan_in[63:0]`` on the way in, ``scan_out[63:0]`` on the way out). In
@@ -684,14 +687,17 @@ figures in the table of section Levels, about 105,000 cells at 32 lines. We set
 nearest the plan: about 108,000 cells, 15% under it. No function was padded or
 cut to get there.
 
-As placed, the unit has 152,433 cells (4 x 25,034 + 52,297), 20% over the
-estimate of about 127,000, and we plan with about 152,000 from here on. The
-layout adds 44,100 cells to the synthesized 108,300. Hold repair at the fast
-corner adds 23,700 of them, and 8,700 of those pad scan inputs, 4,300 at the
-top alone, where neighbouring flops of a chain sit on different branches of the
-clock tree. Setup repair adds 10,200, port buffers 9,000, the clock trees 1,700
-and split tie cells 720. The run record on cells by origin gives each level's
-count.
+As placed, the unit has 137,572 cells (4 x 22,904 + 45,956), 8.3% over the
+estimate of about 127,000, and we plan with about 138,000 from here on. The
+layout adds 29,300 cells to the synthesized 108,300. Hold repair at the fast
+corner adds 10,800 of them, most of them on register data, on the SRAMs' inputs
+(50 ps of hold time) and at the partitions' pins, and 740 on scan inputs.
+Setup repair adds 8,600, port buffers 9,000, which sign-off's electrical check
+needs at every port, the clock trees 1,700 and tie cells 100. Release 1.0
+placed 152,542 cells. Its chains were ordered before the clock tree existed,
+which padded 8,800 scan inputs, it padded hold to 10 ps on wires whose clock
+estimate ran late, and it gave every constant pin its own tie cell. The run
+record on cells by origin gives each level's count.
 
 Partition
 ---------
@@ -707,8 +713,9 @@ The height gives 48% utilization, counted as the standard cells' area (taps,
 clock tree and repair buffers included, fill and decap not) over the core less
 the macros. The cells take 3,156 um2 after the scan swap, with 10% more allowed
 for the clock tree and repair, and the nine 32x46 macros take 919 um2, which
-makes the partition 70.4 x 123.1 um. The routed partition has 3,584 um2 of
-cells, 48.0% by that count.
+makes the partition 70.4 x 123.1 um. The routed partition has 3,561 um2 of
+cells, 47.7% by that count, within one point of the target, so the outline
+stays.
 
 Die and channels
 ----------------
@@ -722,7 +729,7 @@ which on M4 at 45% of the tracks takes 512 x 48 nm / 0.45 = 54.6 um, rounded up
 to whole rows.
 
 The band is about 17,000 um2. The line buffer takes 1,870 um2 of it, and the
-placed top has 6,916 um2 of cells. The band's size therefore comes from the
+routed top has 6,577 um2 of cells. The band's size therefore comes from the
 line buffer, the window bus and pin access, not from the top's cells.
 
 Pins by edge
@@ -749,6 +756,22 @@ Pins by edge
    * - West
      - none
      - 0
+
+Repair margins
+--------------
+
+Setup is repaired on the top's global routes to 30 ps and on its extracted
+routes to 25 ps, because revision B's pin move takes up to 44 ps from the
+sector return paths and its ECO can only add and resize cells. The partition
+repairs setup to 0 ps on its extracted routes, where sign-off read its worst
+path 3.5 ps better than the flow in release 1.0.
+
+Hold is repaired to 0 ps on the clock tree's estimated wires and on the global
+routes, whose clock estimate ran up to 53 ps later than the extracted clock,
+and then on the extracted routes to 5 ps in the partition and 10 ps at the
+top. Sign-off read the worst hold path of release 1.0 within 0.6 ps of the flow
+at both levels, and one input port's hold path at the top 5.9 ps apart, which
+the top's larger margin covers.
 
 Partition port budgets
 ----------------------

@@ -2,12 +2,13 @@
 Cells by origin
 ===============
 
-The top of commit ``2f25d56`` places 52,406 cells from the 33,997 that
-synthesis gave it, and each partition places 25,034 from 18,575, 152,542 in
-all (52,297 and 152,433 on the layouts of commit ``9cd1346``, before the top's
-setup repair on its extracted routes). Taps, fill and macros are left out, as in sign-off's count of placed
-cells. The table gives these final figures beside those of the baseline rebuild
-of commit ``bc77a71``, which the detailed sections below still describe.
+Release 1.1 places 137,572 cells: 22,904 in each partition and 45,956 at the
+top, from the same 108,297 that synthesis gives. Release 1.0 (commit
+``2f25d56``) placed 152,542 (4 x 25,034 + 52,406). Taps, fill and macros are
+left out, as in sign-off's count of placed cells. The sections after the table
+describe the study of release 1.0's layouts (the baseline rebuild of commit
+``bc77a71``), which showed where the cells came from. The run records on scan
+order, hold repair margins, tie sharing and the clock tree give the cures.
 
 ``scripts/cell_count.py`` sorts the cells of a level's final DEF by the names
 that synthesis and each stage of the flow give them, and takes the synthesized
@@ -24,68 +25,72 @@ Origins
 
    * - Origin
      - Instance names
-     - Partition, baseline
-     - Partition, final
-     - Top, baseline
-     - Top, final
+     - Partition, 1.0
+     - Partition, 1.1
+     - Top, 1.0
+     - Top, 1.1
    * - Synthesized logic, scan flops included
      - as in the synthesized netlist
-     - 18,451
      - 18,421
-     - 33,298
+     - 18,468
      - 33,047
+     - 33,321
    * - Scan output gates
      - ``scan_out_N_gate``
      - 0
      - 0
-     - 0
+     - 24
      - 24
    * - Clock tree
      - ``clkbuf_*``, ``*_clock_buffer``, ``u_partN_clock_delayN_buffer``
-     - 299
      - 254
-     - 723
+     - 215
      - 727
+     - 849
    * - Hold repair
      - ``holdN``
-     - 2,958
      - 3,900
-     - 7,430
+     - 1,883
      - 8,188
+     - 3,259
    * - Setup repair
      - ``rebufferN``, ``remapN``
-     - 1,015
      - 1,030
-     - 5,126
+     - 950
      - 6,083
+     - 4,776
    * - Slew, load and length repair
      - ``load_slewN``
-     - 1
      - 3
-     - 246
+     - 5
      - 369
+     - 188
    * - Port buffers
      - ``inputN``, ``outputN``, ``scan_in_N_buffer``, ``*port_buffer``
-     - 1,373
      - 1,374
-     - 3,475
+     - 1,374
      - 3,455
+     - 3,474
    * - Tie cells
      - any name, by their masters ``TIEHI`` and ``TIELO``
      - 52
-     - 52
+     - 9
      - 513
-     - 513
+     - 65
    * - Placed cells
      -
-     - 24,149
      - 25,034
-     - 50,811
+     - 22,904
      - 52,406
+     - 45,956
 
-Revision B adds 80 cells to the final top and resizes 5 (52,486). At the final
-top 4,405 hold buffers end at scan inputs, on 2,918 of the 7,394 scan flops, and 1,105 in
-each partition, on 1,005 of its 4,409.
+In release 1.1, hold buffers end at scan inputs on 240 of the top's 7,394
+scan flops (302 buffers) and on 100 of each partition's 4,409 (110 buffers),
+against 2,918 (4,405) and 1,005 (1,105) in release 1.0. At the top of release
+1.1, 1,357 hold buffers end at partition pins (on 1,088 pins), against 394 in
+release 1.0, since the partition's views ask for more hold at its inputs now
+that the partition pads less inside. Revision B adds 133 cells to the top of
+release 1.1 and resizes 1, and 80 and 5 to that of release 1.0.
 
 The scan swap replaces each flop with its scan twin under the same name, so
 scan flops count as synthesized logic. It would also put an inverter
@@ -198,7 +203,9 @@ already holds 718 of the partition's 905 and 2,737 of the top's 4,341.
 Open points
 ===========
 
-Nothing was removed or padded to change the count. We have not yet looked into
-why the top pads more than twice the partition's share of scan inputs. The
-split of the ``rebufferN`` cells by stage can be off by the few names that a
-later repair reuses after an earlier one removed them.
+Nothing was padded to change the count, and nothing was removed that a limit
+needs. The top padded more than twice the partition's share of scan inputs in
+release 1.0 because its chains, ordered before the tree existed, crossed from
+leaf to leaf at almost every second flop, as the run record on scan order
+shows. The split of the ``rebufferN`` cells by stage can be off by the few
+names that a later repair reuses after an earlier one removed them.

@@ -444,8 +444,75 @@ real ports, partitions and macros and rough logic.
      -
      - 0
      - 7,051
+   * - Release 1.1: partition, chains ordered on the tree, tie cells shared
+     - Finished, extracted, GDS; 23,219 placed cells against 25,034
+     - 37.8
+     - 0.0
+     - 10.0
+     -
+     - 0
+     - 3,559
+   * - Release 1.1: partition, hold repaired to 0 ps on estimates and to 5 ps on its extracted routes
+     - Finished, extracted, GDS; 22,904 placed cells
+     - 28.1
+     - 0.0
+     - 11.2
+     - 37
+     - 0
+     - 3,561
+   * - Release 1.1: partition, SRAM clock buffers three levels above their leaf
+     - Finished; 23,313 placed cells, dropped
+     - 37.0
+     - 0.0
+     - 11.2
+     -
+     - 0
+     -
+   * - Release 1.1: partition, tree skew limit 15 ps, clusters of 20 within 30 um
+     - Finished; 23,465 placed cells, dropped
+     - 36.1
+     - 0.0
+     - 8.1
+     - 23
+     - 0
+     - 3,583
+   * - Release 1.1: top, chains ordered on the tree, tie cells shared
+     - Finished, extracted, GDS; 46,233 placed cells against 52,406
+     - 26.4
+     - 0.0
+     - 12.9
+     - 10
+     - 0
+     - 6,607
+   * - Release 1.1: top, hold repaired to 0 ps on estimates
+     - Finished, extracted, GDS; 45,956 placed cells
+     - 27.6
+     - 0.0
+     - 14.3
+     - 16
+     - 0
+     - 6,577
+   * - Release 1.1: top, tree skew limit 30 ps, clusters of 24 within 40 um
+     - Global route; 44,606 placed cells against 44,149 without, dropped
+     - 43.8
+     - 0.0
+     - 2.0
+     - 10
+     -
+     - 6,526
+   * - Release 1.1: revision B on that top, its ECO unchanged
+     - Finished, extracted, GDS; 133 cells added, 1 resized (0.29%)
+     - 27.1
+     - 0.0
+     - 13.8
+     -
+     - 0
+     - 6,588
+
 The records beside this table explain the partition's first route, the congestion in
 the top's band, the partition's IR drop, the top's first route, the top's first sign-off
 misses, the sign-off runs of the first full pass, flat timing, the trial of revision B's
 pin move, the IR drop at the bumps and crossings, the closing sign-off runs, the mutant
-survivors, the cells by origin and revision B's ECO.
+survivors, the cells by origin and revision B's ECO, and for release 1.1 the
+scan order, the hold repair margins, tie sharing, the clock tree tries, the
+setup margins, the port buffers and the partition's outline.
