@@ -39,6 +39,9 @@ SIGNOFF := signoff
 SIGNOFF_JOBS := -j $(THREADS)
 # The bench, its mutants and its coverage are judged on every landing.
 BENCH_CHECKS := lock,design,bench,mutants,coverage
+# Cores of a bench run, which CI sets for each level. Its verdicts are the same at any count: each
+# simulation and proof runs on one core, with its limits on processor time.
+BENCH_JOBS ?= $(THREADS)
 
 # Content stamps
 # A stage depends on a stamp that holds the checksums of its inputs and settings. The stamp is rewritten
@@ -103,10 +106,10 @@ early-top: $(TOP_NETLIST)
 bench: bench-part bench-top
 
 bench-part:
-	$(SIGNOFF) run signoff/lrc_part.toml $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/lrc_part.bench
+	$(SIGNOFF) run signoff/lrc_part.toml -j $(BENCH_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/lrc_part.bench
 
 bench-top:
-	$(SIGNOFF) run signoff/lrc_top.toml $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/lrc_top.bench
+	$(SIGNOFF) run signoff/lrc_top.toml -j $(BENCH_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/lrc_top.bench
 
 # Flat timing of the top with its partitions, one session a mode and corner, and the targets that
 # sign-off does not measure

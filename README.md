@@ -100,7 +100,7 @@ and equivalence tools, whose versions and roles are in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lint, bench with mutants and coverage at both levels, synthesis, the partition's flow through placement with the floorplan check, its faults and the placement guards, equivalence of the placed partition with its RTL, early sign-off of both levels |
+| `bash .ci/run` | the test command: lint, bench with mutants and coverage at both levels, synthesis, the partition's flow through placement with the floorplan check, its faults and the placement guards, equivalence of the placed partition with its RTL, early sign-off of both levels; the two bench runs and lint go beside the chain from synthesis on, and each step's output is in `build/ci_STEP.log` |
 | `make synth` | synthesis of both levels |
 | `make flow` | both levels to GDS, with the partition's and the top's views |
 | `make revision-b`, `make eq-revision-b` | revision B by ECO on revision A's routed top, and its equivalence with A |
