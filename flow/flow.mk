@@ -217,7 +217,7 @@ $(PART_PNR)/check_faults.txt: $(PART_PNR)/6_place.def scripts/check_floorplan.py
 # Each fault case must make its placement guard fail.
 $(PART_PNR)/check_guards.txt: $(PART_PNR)/6_place.odb $(PART_SDC) $(FLOW_COMMON) flow/place.tcl \
     tests/faults/run_guards.py $(wildcard tests/faults/*.tcl)
-	$(PART_ENV) $(PART_ADJUSTMENTS) $(PYTHON) tests/faults/run_guards.py --work $(PART_PNR)/guard_faults \
+	$(PART_ENV) $(PART_ADJUSTMENTS) $(TIE_SHARING) $(PYTHON) tests/faults/run_guards.py --work $(PART_PNR)/guard_faults \
 	    -- $(PNR) $(PNR_FLAGS) > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	@tail -n 1 $@
