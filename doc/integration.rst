@@ -63,62 +63,62 @@ only, and the partition's final report the partition alone at its ``clk`` pin.
    * - ``clk``
      - slow
      - all 24,995 registers of both levels
-     - 319.9 to 402.0
-     - 343.5
-     - 82.1
+     - 330.5 to 404.0
+     - 354.1
+     - 73.5
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
      - all 24,995 registers of both levels
-     - 161.0 to 210.7
-     - 174.2
-     - 49.6
+     - 168.1 to 203.5
+     - 180.3
+     - 35.5
      - ``build/flat/func_fast.rpt``
    * - ``clk``
      - slow
      - the top's 7,359 registers
-     - 334.1 to 402.0
-     - 352.2
-     - 67.9
+     - 346.3 to 404.0
+     - 361.2
+     - 57.7
      - ``build/pnr/lrc_top/reports/final.rpt``
    * - ``clk``
      - slow
      - 88 SRAM clock pins
-     - 321.7 to 381.9
+     - 329.1 to 380.4
      -
      -
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
      - 88 SRAM clock pins
-     - 166.3 to 200.2
+     - 169.8 to 200.3
      -
      -
      - ``build/flat/func_fast.rpt``
    * - ``ring_clk``
      - slow
      - 35 registers of the ring stop
-     - 38.7 to 39.7
-     - 39.3
-     - 1.0
+     - 41.5 to 42.0
+     - 41.8
+     - 0.5
      - ``build/flat/func_slow.rpt``
    * - ``ring_clk``
      - fast
      - 35 registers of the ring stop
-     - 18.3 to 19.4
-     - 18.9
-     - 1.1
+     - 21.7 to 22.1
+     - 22.0
+     - 0.4
      - ``build/flat/func_fast.rpt``
    * - partition ``clk``
      - slow
      - 4,409 registers of one partition
-     - 183.0 to 226.6
-     - 194.2
-     - 43.6
+     - 187.5 to 216.7
+     - 195.5
+     - 29.2
      - ``build/pnr/lrc_part/reports/final.rpt``
 
-In the flat slow run the four partitions' means are 343.7, 338.9, 345.7 and
-331.1 ps against the top's 352.2 ps. The SRAM clock pins are clocked early on
+In the flat slow run the four partitions' means are 343.5, 356.1, 366.7 and
+338.4 ps against the top's 361.2 ps. The SRAM clock pins are clocked early on
 purpose, to cover the macros' hold time.
 
 The Liberty models carry the same delay as the ``min_clock_tree_path`` and
@@ -388,12 +388,13 @@ straps cross its M5 stripes. The drops of the two levels therefore add.
      - line buffer straps and north M6 pair
    * - Partition
      - 0.5%
-     - 0.45%
-     - 0.47%
+     - 0.46%
+     - 0.42%
      - 0.24 um straps centred on each macro, tree buffers on straps
 
-The figures are those of the run record Static IR drop at the bumps and
-crossings, section Results. Together the levels reach 2.74% on ``VDD``. Both
+The figures are those of the sign-off runs of release 1.1 (run record
+"Release 1.1"), on the feed model of the run record Static IR drop at the bumps
+and crossings. Together the levels reach 2.73% on ``VDD``. Both
 rest on the register files' typical-only Liberty power on the workload, so
 they are estimates.
 
@@ -479,7 +480,7 @@ Known limits
 * The top's models leave out the exceptions that name an end point, which are
   the one-period bounds between ``ring_clk`` and ``clk``. Those paths lie
   inside the unit and make no arc at its pins.
-* The ``area`` of each Liberty cell is not the block's outline (25,745 um2
+* The ``area`` of each Liberty cell is not the block's outline (25,164 um2
   for the top, against 55,927 um2). Take the outline from the LEF.
 * The abstracts carry no antenna figures, so the shader core's antenna check
   sees no gate behind the unit's input pins.
@@ -566,9 +567,9 @@ the cell in them is still ``lrc_top``.
 On the routed database now in ``build/pnr/lrc_top_b``, B's views pass the same
 check as A's, with 3,530 LEF pins against 3,530 in the DEF and the same counts
 of pins and arcs as A's models. The ``max_clock_tree_path`` of ``clk`` at the
-slow corner is 362.2 to 416.3 ps against A's 361.5 to 415.8 ps
-(``build/handoff/lrc_top_b/lrc_top_slow.lib``). B's flat timing over both
-levels (``make flat-timing-b``, layouts of commit ``2f25d56``) gives +38.5 ps of
-setup and +8.3 ps of hold between registers, 83.0 ps of skew and 402.5 ps of
-insertion delay. Its sign-off run is recorded with A's in ``runs/signoff.csv``,
-and its limits file is its own, outside the locked limits.
+slow corner is 368.0 to 398.3 ps over the input slews against A's 364.1 to
+394.3 ps (``build/handoff/lrc_top_b/check_views.txt``). B's flat timing over
+both levels (``make flat-timing-b``) gives +30.6 ps of setup and +11.2 ps of
+hold between registers, 78.0 ps of skew and 407.4 ps of insertion delay. Its
+sign-off run is recorded with A's in ``runs/signoff.csv``, and its limits file
+is among the locked limits.

@@ -398,19 +398,18 @@ its count. Its early run passed the lock, sdc, constrained and exceptions
 checks on B's constraints. The slacks in the table are the flow's figures;
 sign-off's timing of those builds was not run.
 
-On the layouts of this revision of the flow (A repaired on its extracted
-routes to 25 ps, B sizing five of A's cells), the flow reads B at +22.8 ps of
-setup and +11.6 ps of hold, and sign-off's slack check +17.7 ps and
-+11.1 ps, with 80 cells added and 5 resized (0.16% of A's 52,406). The whole
-sign-off runs of both revisions are recorded in ``runs/signoff.csv`` and the
-run record "Closing both levels to sign-off".
+On the layouts of release 1.1 (chains ordered on the clock tree, hold
+repaired to 0 ps on estimated wires, tie cells shared), the unchanged ECO adds
+133 cells and sizes one of A's hold cells (0.29% of A's 45,956), and the flow
+reads B at +27.1 ps of setup and +13.8 ps of hold, with 56.9 ps left on the
+sector return paths. Sign-off's slack check reads +31.2 ps and +13.2 ps. The
+whole sign-off runs of both revisions are recorded in ``runs/signoff.csv`` and
+the run record "Release 1.1". Release 1.0 read +17.7 ps and +11.1 ps, with 80
+cells added and 5 resized (0.16% of A's 52,406).
 
 Open items
 ==========
 
-* ``signoff/lrc_top_b.limits.toml`` is not in the locked set. Sign-off's lock
-  check passes on B with a note that its limits are its own, until they are
-  locked beside A's.
 * B's margin rests on A being built against B's budgets, 30 ps more on the
   sector return, and on sizing A's padding: A repaired at its own budgets left
   B only 1.7 ps on the sector return.

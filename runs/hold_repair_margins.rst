@@ -40,6 +40,10 @@ measured difference between flow and sign-off needs:
      - +10.0 ps
      - 10 ps
 
+Padding is not taken out after routing. Instead the estimated stages lay only
+what 0 ps needs, and the repair on the extracted routes adds what is still
+missing there.
+
 The partition, which had no repair on its extracted routes, now runs the same
 two passes as the top (scan controls free for hold, then the functional mode
 for setup, to 0 ps of setup there). Its 5 ps covers the 0.6 ps seen at the

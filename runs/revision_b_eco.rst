@@ -113,6 +113,13 @@ as the mirror image of A's row.
      - 41.9
      - 80, 5 resized
      - 0
+   * - B's budgets, release 1.1's A, the ECO unchanged
+     - mirrored
+     - limits, A's return padding sized, timing to 25 ps
+     - 56.9
+     - not read
+     - 133, 1 resized
+     - 0
 
 Slacks are the flow's, in ps, setup at the slow corner and hold at the fast
 one, with B's budgets. The second run also left two pins of other nets over
@@ -137,7 +144,14 @@ paths had 3.5 ps with B's budgets before the move and 10.4 ps after it, and
 the ECO added 94 cells (0.19% of A's 49,978). B's whole sign-off run is the
 one that ``make signoff`` made on that commit, given in the README.
 
-On the final top, rebuilt from a clean checkout of commit ``2f25d56`` equal to
+On the top of release 1.1 (chains ordered on the tree, tie cells shared, hold
+repaired to 0 ps on estimated wires), B's unchanged ECO script added 133 cells
+and sized one of A's hold cells down: 134 changed cells, 0.29% of A's 45,956.
+A's sector return paths had 57.6 ps with B's budgets before the move and
+56.9 ps after it, and B's worst path anywhere 27.1 ps of setup and 13.8 ps of
+hold, by the flow's timing. Sign-off's figures for B are in the release record.
+
+Release 1.0's final top, rebuilt from a clean checkout of commit ``2f25d56`` equal to
 the working build, A's sector return paths had 53.5 ps with B's budgets
 before the move and B 22.8 ps after it, by the flow's timing. Five of A's hold
 cells on those paths became buffers of the same or smaller width

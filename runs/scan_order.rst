@@ -75,6 +75,23 @@ top (on 240 pins). Setup and hold in the flow, skew, insertion and overflow of
 the finished layouts are in the release record, since this cure was not
 finished on its own. Power was measured only on the final layouts.
 
+Cost
+====
+
+The new order lengthens the nets that carry the scan path, which are also the
+flops' functional output nets. Counted as half the perimeter of each net's
+pins on the finished layouts, these nets grew from 54,166 to 65,758 um in the
+partition and from 79,269 to 109,811 um at the top, while all nets together
+grew from 172,557 to 179,881 um in the partition and fell from 1,046,376 to
+1,026,133 um at the top. The partition's routed wire grew by 5.5% and its power
+on the workload by 0.11 mW, to 61.78 mW in sign-off's power check. The flops
+drew 0.06 mW more and the clock tree 0.05 mW more, while the other logic drew
+0.01 mW less. The flops' share fits their longer output nets, and the clock
+tree's was not traced. Within a group the flops are
+taken in the order of one coordinate, and the groups follow their centres, so
+a nearest-neighbour order within and between groups should give back part of
+that wire. It was not tried in this release.
+
 The scan shift simulations (``make scan-shift``, ``make scan-shift-b``) shift
 through every chain in the new order at both levels and in revision B, and the
 floorplan check traces the chains in the placed netlist, so neither can pass
