@@ -4,7 +4,10 @@ final verdict of each run, in the order given. A log that holds several runs is 
 last line that names the run's configuration (--start), and each excerpt ends at its verdict.
 
   python3 scripts/signoff_excerpt.py --commit C --out runs/FILE.txt \
-      "TITLE=LOG" "TITLE=LOG@START" ...
+      [--drop-reason CHECK ...] "TITLE=LOG" "TITLE=LOG@START" ...
+
+--drop-reason leaves out the reason on a named check's N/A line, where it names a folder outside
+the project, and says so in the excerpt.
 """
 import argparse
 import re
@@ -13,7 +16,7 @@ import sys
 KEEP = re.compile(r'^(signoff \d|PASS |FAIL |N/A |SIGNOFF |figures:|\s+fail )')
 
 
-def excerpt(path, start):
+def excerpt(path, start, drop):
     with open(path, errors='replace') as log:
         lines = log.read().splitlines()
     if start:
@@ -24,7 +27,11 @@ def excerpt(path, start):
     kept = []
     for line in lines:
         if KEEP.match(line):
-            kept.append(re.sub(r'; logs in .*', '', line))
+            line = re.sub(r'; logs in .*', '', line)
+            fields = line.split(None, 2)
+            if fields[0] == 'N/A' and len(fields) == 3 and fields[1] in drop:
+                line = line[:line.index(fields[2])] + '(reason left out: it names a folder outside the project)'
+            kept.append(line)
             if line.startswith('SIGNOFF '):
                 return kept
     sys.exit(f'{path}: the run has no verdict line')
@@ -34,6 +41,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--commit', required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--drop-reason', action='append', default=[], metavar='CHECK')
     parser.add_argument('runs', nargs='+', help='TITLE=LOG or TITLE=LOG@START')
     args = parser.parse_args()
     parts = []
@@ -42,7 +50,7 @@ def main():
         path, _, start = where.partition('@')
         if not title or not path:
             sys.exit(f'cannot read {run!r}')
-        parts.append((title, excerpt(path, start)))
+        parts.append((title, excerpt(path, start, args.drop_reason)))
     with open(args.out, 'w') as out:
         out.write(f'Excerpts of sign-off runs on a clean checkout of commit {args.commit}, written by\n'
                   'scripts/signoff_excerpt.py: each check\'s verdict line, the figures and the\n'
