@@ -13,38 +13,61 @@ Revision B is made by its unchanged ECO script on the new revision A.
 Sign-off runs
 =============
 
-``make signoff`` ran from a clean checkout of commit ``7f9c13c`` with
-``SIGNOFF_JOBS="-j 4"``. Its layouts are byte-identical to those of the working
-build on which the cures were judged. Each level gave SIGNOFF PASS with
-``--record``:
+``make signoff`` ran from a clean checkout of commit ``cedff6e`` with
+``SIGNOFF_JOBS="-j 6"`` in 3 h 5 min (184 min 34 s, 13:07 to 16:12). The
+commits after ``7f9c13c``, on whose build the cures were judged, change only
+documents, pictures, records, CI's step order and the placement guards' fault
+runs; the rebuilt layouts gave the same figures to the last digit as the
+recorded runs on a clean checkout of ``7f9c13c``, and sign-off's ``rebuilt``
+check found the rebuilt views equal to the committed ones. That checkout did
+not stand where the sign-off command looks for the locked limits, so the
+``lock`` check was not applicable in the three recorded runs. The limits were
+then made reachable from the checkout's folder; a ``--only lock`` run passed at
+each level, and so did the ``lock`` check of each release run.
+
+The release runs are the three commands of ``make release``, each started on
+the same checkout as soon as its level's recorded run had ended, the partition
+and revision B beside the last 20 minutes of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Verdict
+     - Recorded run
+     - Release run
      - Setup (slow)
      - Hold (fast)
      - Power
      - IR drop (VDD, VSS)
    * - ``lrc_part``
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks, 31 min 42 s
      - +40.8 ps
      - +8.5 ps
      - 61.78 mW
      - 0.46%, 0.42%
    * - ``lrc_top``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks, 87 min 55 s
      - +46.6 ps
      - +13.6 ps
      - 309.01 mW
      - 2.27%, 2.19%
    * - ``lrc_top_b``
-     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 32 checks, 82 min 47 s
      - +31.2 ps
      - +13.2 ps
      - 309.10 mW
      - 2.27%, 2.19%
+
+The own checks that ``make signoff`` runs after the three recorded runs all
+passed: flat timing of A (+33.0 ps setup, +11.2 ps hold, skew 73.5 ps and
+insertion 404.0 ps at the slow corner) and of B (+30.6 ps, +11.2 ps, 78.0 ps,
+407.4 ps), the target checks, the scan shift (16 of 16 chains in the
+partition, 88 of 88 at the top in A and B), the four-state reset (2 of 2, 4 of
+4 in A and B), the fault cases of each (9 of 9, 10 of 10, 2 of 2, 1 of 1), the
+feed check at both levels and B's equivalence with A.
 
 Revision B changed 0.29% of A's cells (133 added, 1 resized, none moved or
 removed), and sign-off's frozen check passed on all 9 items. The tops now take

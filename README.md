@@ -12,15 +12,35 @@ an ECO on revision A's routed top.
 
 ![Routed top: four partitions on the north edge, the line buffer and the band of top logic below them](doc/img/lrc_top_routed.png)
 
-Every level is **signed off**, and this is **release 1.0**. `make signoff` ran from a clean checkout of
-commit `2f25d56` in 2 h 33 min: the partition, revision A's top and revision
-B's top each gave SIGNOFF PASS (29, 30 and 31 checks) in runs recorded in
-`runs/signoff.csv`, and flat timing of both revisions, the scan shift, the
-four-state reset, the target checks, the feed check and B's equivalence with A
-all passed. Every level also gave SIGNOFF PASS in a `--release` run on the same
-checkout (partition 30 checks, A 31, B 32), which is release 1.0. The runs
-are recorded in `runs/signoff_closure.rst`, with excerpts of their output in
-`runs/signoff_runs.txt`.
+Every level is **signed off**, and this is **release 1.1**. `make signoff` ran
+from a clean checkout of commit `cedff6e` in 3 h 5 min (`SIGNOFF_JOBS="-j 6"`):
+the partition, revision A's top and revision B's top each gave SIGNOFF PASS
+(28, 29 and 30 checks) in runs recorded in `runs/signoff.csv`, and flat timing
+of both revisions, the scan shift, the four-state reset, the target checks, the
+feed check and B's equivalence with A all passed. That checkout did not stand
+where the sign-off command looks for the locked limits, so their comparison was
+not applicable in those three runs. The limits were then made reachable from
+the checkout's folder, and the release runs on the same checkout, the three
+commands of `make release`, each started as soon as its level's recorded run
+had ended, gave SIGNOFF PASS with the lock check passing: the partition in 30
+checks (31 min 42 s), revision A's top in 31 (87 min 55 s) and revision B's top
+in 32 (82 min 47 s). This is release 1.1. The recorded figures equal those of
+the recorded runs on a clean checkout of `7f9c13c` to the last digit, since the
+commits from `7f9c13c` to `cedff6e` change only documents, pictures, records,
+CI's step order and the placement guards' fault runs, and sign-off's `rebuilt`
+check found the rebuilt views equal to the committed ones. The runs are
+recorded in `runs/release_1_1.rst`, with excerpts of their output in
+`runs/signoff_runs.txt`. Later commits change only the README, records and the
+script that excerpts the runs' output.
+
+Release 1.1 places 137,572 cells, 14,970 fewer than release 1.0, from the same
+RTL, limits, pins and testbench. The chains are ordered again once the clock
+tree is built, hold is repaired to 0 ps on estimated wires, and tie cells are
+shared (run records on scan order, hold repair margins and tie sharing).
+
+Release 1.0 is commit `2f25d56`. To rebuild it, check that commit out into a
+clean folder and run `make signoff` and then `make release`, as for any
+release; they took 2 h 33 min and about 1 h 50 min on its clean checkout.
 
 The RTL is frozen at commit `67cf1a9`. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message.
@@ -28,68 +48,116 @@ report, a review finding or a failing test, named in its commit message.
 ## Targets and results
 
 Figures come from the layouts that `make signoff` built from a clean checkout
-of commit `2f25d56` and from the runs it made on them (`runs/signoff.csv`,
-`runs/signoff_closure.rst`), unless the last column names another run. Later
-commits change only documents, records, the layout picture, the pending list
-and the script that excerpts the runs' output (`runs/signoff_runs.txt`). Revision B's figures are taken with B's budgets (sector return inputs
-515 ps, writeback outputs 469 ps).
+of commit `cedff6e` and from the runs it made on them (`runs/signoff.csv`,
+`runs/release_1_1.rst`), unless the last column names another run. Revision
+B's figures are taken with B's budgets (sector return inputs 515 ps,
+writeback outputs 469 ps).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.067 GHz (0.937 ns) | partition +14.8 ps setup (slow), +8.6 ps hold (fast); top A +29.0 ps, +10.0 ps; top B +17.7 ps, +11.1 ps; flat A +31.0 ps / +8.3 ps, flat B +38.5 ps / +8.3 ps between registers (5% OCV, 28 ps setup uncertainty) | sign-off `slack`, `make flat-timing`, `make flat-timing-b` |
+| Clock `clk` | 1.067 GHz (0.937 ns) | partition +40.8 ps setup (slow), +8.5 ps hold (fast); top A +46.6 ps, +13.6 ps; top B +31.2 ps, +13.2 ps; flat A +33.0 ps / +11.2 ps, flat B +30.6 ps / +11.2 ps between registers (5% OCV, 28 ps setup uncertainty) | sign-off `slack`, `make flat-timing`, `make flat-timing-b` |
 | Throughput | one fully coalesced 32-bit load per 2 cycles | 2.0 cycles per load; 2.0 at 48 cycles of return latency | bench `+test=workload`, `+test=latency48` |
 | Return to writeback | at most 12 cycles | 9 cycles | bench `+test=workload` |
-| Cells | about 127,000 as placed | 152,542 placed (4 x 25,034 + 52,406), 20.1% over (miss, listed); 108,297 synthesized; B adds 80 and resizes 5 | `make targets`, `scripts/cell_count.py` (`runs/cell_count.rst`) |
+| Cells | about 127,000 as placed | 137,572 placed (4 x 22,904 + 45,956), 8.3% over (miss, listed); 108,297 synthesized; B adds 133 and resizes 1 | `make targets`, `scripts/cell_count.py` (`runs/cell_count.rst`) |
 | In-flight lines `LINES` | 32 planned, 24 to 48 accepted | 48 | synthesis at 24, 32 and 48 lines |
-| Utilization | 48% per partition | 49.0% (cells and taps over the core less macros), 54.6% with the macros | `make targets` |
+| Utilization | 48% per partition | 47.7% (cells and taps over the core less macros), 53.4% with the macros | `make targets`, sign-off `figures` |
 | Outline | partition at most 8,750 um2, top at most 56,500 um2 | 8,669.6 and 55,927.0 um2 | sign-off `goals` |
 | Channels between partitions | at most 8 um | 4.32, 7.94 and 4.32 um | `make targets` |
-| Clock skew, insertion | 100 ps, 595 ps, over every register of both levels | A 82.1 ps, 402.0 ps; B 83.0 ps, 402.5 ps at the slow corner (partition alone 43.6 ps) | `make flat-timing`, `make flat-timing-b` |
-| SLVT share | at most 28% of cells | partition 0.1%, top 0.2% | `make targets` |
+| Clock skew, insertion | 100 ps, 595 ps, over every register of both levels | A 73.5 ps, 404.0 ps; B 78.0 ps, 407.4 ps at the slow corner (partition alone 29.2 ps) | `make flat-timing`, `make flat-timing-b` |
+| SLVT share | at most 28% of cells | partition 0.2%, top 0.3% | `make targets` |
 | Layers | partitions M1-M5, top M1-M7, M8-M9 power | held by sign-off's routing check and the floorplan check | sign-off `routing` |
-| Scan | every chain flushed | 16 chains in the partition, 88 at the top (64 through the partitions) in A and B, all pass; the top's own scan outputs are gated with `scan_mode` | `make scan-shift`, `make scan-shift-b` |
+| Scan | every chain flushed | 16 chains in the partition (236 to 302 flops), 88 at the top (64 through the partitions) in A and B, all pass; chains ordered by clock gate and leaf once the tree is built | `make scan-shift`, `make scan-shift-b` |
 | Reset | no control output unknown after reset | 2 of 2 at the partition, 4 of 4 at the top in A and B | `make reset-x`, `make reset-x-b` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 29/30, 18/20; top 26/30, 20/20 (four survivors argued equivalent) | sign-off `mutants` (`runs/mutants.rst`) |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.45% VDD, 0.47% VSS (fed at the top's M6 crossings); top 2.27% VDD, 2.19% VSS in A and B (fed at 24 bumps a rail, 16 um pads); 2.74% at most in all | sign-off `ir` (`runs/ir_closure.rst`) |
+| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.46% VDD, 0.42% VSS (fed at the top's M6 crossings); top 2.27% VDD, 2.19% VSS in A and B (fed at 24 bumps a rail, 16 um pads); 2.73% at most in all | sign-off `ir` (`runs/ir_closure.rst`) |
 | Register file power | at least 1.6 mW (64x64) and 0.7 mW (32x46), as the IR budget takes | lowest 5.877 mW (64x64) and 5.879 mW (32x46) on the workload | `make targets` |
-| Power | reported | partition 61.67 mW; top 308.26 mW (A), 308.39 mW (B) with four partitions at 61.56 mW | sign-off `power` |
-| Revision B | sector pins to the west third, at most 3% of cells added or moved, frozen tree and placement | 80 cells added and 5 of A's hold cells resized in place, none moved or removed (0.16%); tree, macros and partitions frozen (sign-off `frozen` 9 of 9); equal to A | `make revision-b`, `make eq-revision-b`, sign-off `frozen`, `goals` (`runs/revision_b_eco.rst`) |
+| Power | reported | partition 61.78 mW; top 309.01 mW (A), 309.10 mW (B) with four partitions at their own run's 61.78 mW | sign-off `power` |
+| Revision B | sector pins to the west third, at most 3% of cells added or moved, frozen tree and placement | 133 cells added and 1 of A's hold cells resized in place, none moved or removed (0.29%); tree, macros and partitions frozen (sign-off `frozen` 9 of 9); equal to A | `make revision-b`, `make eq-revision-b`, sign-off `frozen`, `goals` (`runs/revision_b_eco.rst`) |
+
+### Release 1.0 against 1.1
+
+Each figure names its run; release 1.0's come from the clean checkout of
+commit `2f25d56`, release 1.1's from that of `cedff6e`.
+
+| Figure | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|
+| Placed cells, partition | 25,034 | 22,904 | sign-off `size`, `scripts/cell_count.py` |
+| Placed cells, top A | 52,406 | 45,956 | sign-off `size`, `scripts/cell_count.py` |
+| Placed cells, unit | 152,542 | 137,572 | sum of the levels |
+| Power, partition | 61.67 mW | 61.78 mW | sign-off `power` |
+| Power, top A (partitions included) | 308.26 mW (partitions at 61.56 mW) | 309.01 mW (partitions at 61.78 mW) | sign-off `power` |
+| Power, the top's own cells | 14.95 mW | 14.82 mW | sign-off `power` less `macro_power_mw` |
+| Die area, partition and top | 8,669.6 and 55,927.0 um2 | the same | sign-off `goals` |
+| Utilization, partition | 49.0% | 47.7% | flow's final report |
+| Skew and insertion, flat A (slow) | 82.1 ps, 402.0 ps | 73.5 ps, 404.0 ps | `make flat-timing` |
+| Skew and insertion, flat A (fast) | 49.6 ps, 210.7 ps | 35.5 ps, 203.5 ps | `make flat-timing` |
+| Setup and hold, partition | +14.8 ps, +8.6 ps | +40.8 ps, +8.5 ps | sign-off `slack` |
+| Setup and hold, top A | +29.0 ps, +10.0 ps | +46.6 ps, +13.6 ps | sign-off `slack` |
+| Setup and hold, top B | +17.7 ps, +11.1 ps | +31.2 ps, +13.2 ps | sign-off `slack` |
+| Setup and hold, flat A | +31.0 ps, +8.3 ps | +33.0 ps, +11.2 ps | `make flat-timing` |
+| Setup and hold, flat B | +38.5 ps, +8.3 ps | +30.6 ps, +11.2 ps | `make flat-timing-b` |
+| IR drop, partition (VDD, VSS) | 0.45%, 0.47% | 0.46%, 0.42% | sign-off `ir` |
+| IR drop, top A (VDD, VSS) | 2.27%, 2.19% | 2.27%, 2.19% | sign-off `ir` |
+
+The partition draws 0.11 mW more than in release 1.0, with 5.5% more wire
+from the new chain order, and the top's own cells 0.13 mW less. The top's
+figure rises by 0.75 mW in all, 0.44 mW of it because it now counts the
+partition at its own run's figure instead of the 61.56 mW of an earlier run.
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/spec.rst`), interface specification (`doc/interface.rst`),
-  review table with 25 findings (`doc/design_review.rst`), integration notes
-  of both revisions (`doc/integration.rst`), revision B's plan
-  (`doc/revision_b.rst`) and the line tracking protocol models (`make model`,
-  outside CI).
+  review table with 25 findings and R1 to R5 (`doc/design_review.rst`),
+  integration notes of both revisions (`doc/integration.rst`), revision B's
+  plan (`doc/revision_b.rst`) and the line tracking protocol models (`make
+  model`, outside CI).
 - RTL of both levels, frozen; the reference model and the self-checking bench,
   with coverage and mutants judged in CI (`runs/mutants.rst`).
-- Every level at SIGNOFF PASS in recorded runs on the layouts of `2f25d56`:
-  the partition (IR drop 0.47% against its 0.5% share, fed only where the
-  top's M6 straps cross its stripes), revision A's top (IR drop 2.27% against
-  its 2.5% share, fed at its bumps, `runs/ir_closure.rst`) and revision B's.
-- Setup at both tops: the repair on the routed top now also runs in the
-  functional mode, and revision B's ECO sizes A's hold padding on the sector
-  return paths where the move left hold to spare (design review, finding 25;
-  `runs/signoff_closure.rst`).
+- Every level at SIGNOFF PASS in recorded runs on the layouts of `cedff6e`:
+  the partition (IR drop 0.46% against its 0.5% share), revision A's top
+  (2.27% against 2.5%) and revision B's, which now has its limits among the
+  locked ones.
+- Release 1.1's cures, each judged at the tree stage or the global route and
+  kept only with every level and B closing: scan order on the tree, hold
+  margins, tie sharing (`runs/scan_order.rst`, `runs/hold_repair_margins.rst`,
+  `runs/tie_sharing.rst`). Three clock tree tries gained nothing
+  (`runs/clock_tree_skew.rst`), and the setup margins, port buffers and the
+  partition's outline stay (`runs/setup_margin_review.rst`,
+  `runs/port_buffers.rst`, `runs/partition_outline.rst`).
 - Revision B as a scripted ECO on A's routed top (`make revision-b`), with its
   own constraints, limits and sign-off configuration, proved equal to A.
 - The hand-off views of every level and revision (`make handoff`), committed
   in `views/` and held equal to the built ones by sign-off.
 - Flat timing, the scan shift and four-state reset simulations and the target
   checks at both levels and in B, each seen to fail on planted faults.
-- `make signoff` from a clean checkout, end to end (2 h 33 min).
-- Release 1.0: `--release` runs at SIGNOFF PASS for the partition (30 checks),
-  revision A's top (31) and revision B's top (32).
+- `make signoff` from a clean checkout, end to end (3 h 5 min; the release
+  runs of the partition and of revision B ran beside its last 20 minutes).
+- CI in 18 to 20 minutes (1,077 s on commit `7237f8b`; 1,201 s on `cedff6e`,
+  beside a sign-off run; 45 minutes before) against the aim of 20 minutes:
+  the bench runs go beside the chain from synthesis to early sign-off.
+- Release 1.1: `--release` runs at SIGNOFF PASS of the partition (30 checks),
+  revision A's top (31) and revision B's top (32) on the layouts of `cedff6e`,
+  with fewer placed cells than release 1.0 in the partition (22,904 against
+  25,034) and at the top (45,956 against 52,406), each removal traced to its
+  cause in `runs/cell_count.rst` and the cures' records.
 
 Open (the first also in `signoff/pending`):
-- The cell count is 20.1% over the requirements' estimate; the specification
-  now plans about 152,000 cells as placed (`runs/cell_count.rst`).
-- Revision B's limits file stands outside the locked limits.
-- Both tops read the partition's power at 61.56 mW, from an earlier run of
-  it; the final partition draws 61.67 mW.
+- The cell count is 8.3% over the requirements' estimate; the specification
+  now plans about 138,000 cells as placed (`runs/cell_count.rst`). Hold
+  padding at the register files' 50 ps hold time, on register data and at the
+  partitions' pins, the port buffers that sign-off needs and the setup repair
+  under revision B's 25 ps margin hold it there.
+- The partition's power rose by 0.11 mW with the longer wires of the new chain
+  order; a nearest-neighbour order within and between leaf groups was not tried.
+- The setup margin elsewhere than on the sector return and writeback paths,
+  and a clock trunk laid by hand with clock gates placed by their flops, were
+  not tried.
+- On the routed top the `scan_en` port drives two scan flops and three
+  buffers, one pin more than the floorplan check allows at placement, where it
+  drives four. The target check reports it as a note on the final layout, and
+  sign-off's electrical check passes.
 
 ## Building and testing
 
