@@ -202,6 +202,7 @@ module lrc_top #(
   wire [5:0]   unsent_slot1;
   wire [1:0]   unsent_set1;
   wire [127:0] unsent;
+  wire [1:0]   return_unsent;
   wire [63:0]  window_complete;
   wire [63:0]  row_empty;
   wire         setting_valid;
@@ -248,6 +249,7 @@ module lrc_top #(
     .unsent_slot1     (unsent_slot1),
     .unsent_set1      (unsent_set1),
     .unsent           (unsent),
+    .return_unsent    (return_unsent),
     .setting_valid    (setting_valid),
     .setting_slot0    (setting_slot0),
     .setting_use0     (setting_use0),
@@ -283,6 +285,8 @@ module lrc_top #(
     .set_slot1    (unsent_slot1),
     .set_sectors1 (unsent_set1),
     .unsent       (unsent),
+    .probe_slot   (write_slot),
+    .probe_unsent (return_unsent),
     .entry_lines  (entry_lines),
     .slot_windows (slot_windows),
     .sreq_valid   (sreq_valid),

@@ -250,6 +250,11 @@ module lrc_tb;
   int              return_total = 0;
   int              stale_total = 0;
   int              last_return_cycle = 0;
+  int              early_offset = -1;
+  int              early_cycle = -1;
+  int              early_credit_cycle = -1;
+  logic [41:0]     early_window = '0;
+  logic [1:0]      early_sectors = '0;
 
   // Ring side
   logic [15:0] ring_queue [$];
@@ -688,6 +693,19 @@ module lrc_tb;
     bit              stale;
     pick = -1;
     stale = 1'b0;
+
+    // A return placed ahead of its request carries the complement of the memory image.
+    if (cycle == early_cycle) begin
+      for (int b = 0; b < 64; b++)
+        data[8*b +: 8] = memory.stale_byte_at({early_window, 6'(b)});
+      sret_valid <= 1'b1;
+      sret_tag <= 6'd0;
+      sret_sectors <= early_sectors;
+      sret_data <= data;
+      early_cycle = -1;
+      return;
+    end
+
     if (stale_due()) begin
       pick = draw(memory_rng, stale_queue.size());
       item = stale_queue[pick];
@@ -781,6 +799,11 @@ module lrc_tb;
       end
       if (grant && credit_mode == CREDIT_COUNTED)
         credits_to_grant--;
+      if (grant && early_offset > 0) begin
+        early_credit_cycle = cycle;
+        early_cycle = cycle + early_offset;
+        early_offset = -1;
+      end
       if (grant)
         credit_since_reset = 1'b1;
     end else if (credit_in_reset) begin
@@ -1240,8 +1263,10 @@ module lrc_tb;
       end
     endcase
     start_up();
-    if (mix == "credits")
+    if (mix == "credits") begin
       credit_count_steps();
+      early_return_steps();
+    end
     measure_capacity("capacity before traffic");
     count = mix == "credits" ? 150 : 250;
     void'($value$plusargs("loads=%d", count));
@@ -1764,6 +1789,45 @@ module lrc_tb;
     wait_idle("load on counted credits");
   endtask
 
+  // A return for a sector whose request is not yet at the pins is dropped, because that sector
+  // has never been requested. After a core reset the unit holds no credit, one load needs both
+  // sectors of window 0 of a line, which takes window slot 0, and one credit is granted. A return
+  // to slot 0 with the complement of the memory image comes one to four cycles after the credit,
+  // ahead of the request five cycles after it, and the load must still get the memory's data.
+  task automatic early_return_steps();
+    lrc_load_t   load;
+    logic [40:0] line;
+    int          start;
+    for (int offset = 1; offset <= 4; offset++) begin
+      wait_idle("traffic before a return ahead of its request");
+      set_memory(10, 30, 1'b0, 0);
+      set_credits(CREDIT_COUNTED, 0);
+      credits_to_grant = 0;
+      core_reset_pulse(20);
+      wait_ready(600, "a core reset before a return ahead of its request");
+      line = random_line();
+      load = coalesced_load(line, 2'd1, 0);
+      start = request_total;
+      load_queue.push_back(load);
+      wait_accepts(1);
+      core_wait(20);
+      assert (request_total == start) else fail("a request before the first credit after reset");
+      early_window = {line, 1'b0};
+      early_sectors = 2'b11;
+      early_offset = offset;
+      credits_to_grant = 1;
+      wait_idle("a load after a return ahead of its request");
+      assert (first_tag_since_reset == 0)
+        else fail($sformatf("window 0 of the first line after the reset took slot %0d, not 0", first_tag_since_reset));
+      assert (request_cycle_of[early_window] == early_credit_cycle + 6)
+        else fail($sformatf("the request came %0d cycles after its credit, not 5",
+                            request_cycle_of[early_window] - early_credit_cycle - 1));
+      $display("early return: %0d cycles after the credit, the request 5 cycles after it", offset);
+    end
+    set_memory(30, 30, 1'b0, 0);
+    set_credits(CREDIT_ALWAYS, 100);
+  endtask
+
   // A load takes the slot of an earlier one whose metadata row names entry 0 in every lane, and
   // its first line takes entry 0 again. Lanes 1 to 7 of each partition follow on lines of
   // their own, one leader every two cycles, and the return of the first line is swept so that
@@ -2104,11 +2168,12 @@ module lrc_tb;
         test_first_write();
         toggle_reset_steps();
       end
-      "stale_return", "credit_count", "pending_row", "slot_reuse", "entry_return", "toggle_reset": begin
+      "stale_return", "credit_count", "early_return", "pending_row", "slot_reuse", "entry_return", "toggle_reset": begin
         start_up();
         case (test_name)
           "stale_return": stale_return_steps();
           "credit_count": credit_count_steps();
+          "early_return": early_return_steps();
           "pending_row": pending_row_steps();
           "slot_reuse": slot_reuse_steps();
           "entry_return": entry_return_steps();

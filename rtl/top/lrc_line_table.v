@@ -4,7 +4,7 @@
 // it needs and that holds none, and marks the sectors not yet requested. A slot is released
 // in the cycle after its last task is sent, before any hit of that cycle looks at it, so such
 // a hit requests the window again. Returns are taken only for sectors that are requested,
-// sent and not yet arrived.
+// sent (their request has been at the pins) and not yet arrived.
 module lrc_line_table #(
   parameter LINES = 32
 ) (
@@ -37,6 +37,7 @@ module lrc_line_table #(
   output wire [5:0]          unsent_slot1,
   output wire [1:0]          unsent_set1,
   input  wire [127:0]        unsent,
+  input  wire [1:0]          return_unsent,
   output reg                 setting_valid,
   output reg  [5:0]          setting_slot0,
   output reg                 setting_use0,
@@ -347,8 +348,11 @@ module lrc_line_table #(
     end
   endgenerate
 
-  // A return writes only sectors that are outstanding, others are dropped.
+  // A return writes only sectors that are outstanding, others are dropped. Sectors of the
+  // return's slot whose request was not yet at the pins with the return (return_unsent, from
+  // the request stages) are not outstanding.
   wire [127:0] outstanding = requested & ~arrived & ~unsent;
+  wire [1:0]   return_sent = ~return_unsent;
   reg  [1:0]   return_outstanding;
   reg  [1:0]   return_missing;
 
@@ -361,7 +365,7 @@ module lrc_line_table #(
     end
   end
 
-  wire [1:0]   accepted = {2{return_valid}} & return_sectors & return_outstanding;
+  wire [1:0]   accepted = {2{return_valid}} & return_sectors & return_sent & return_outstanding;
 
   assign write_sectors = accepted;
   assign write_slot = return_slot;
@@ -425,7 +429,7 @@ module lrc_line_table #(
           arrived[2*g+1:2*g] <= 2'd0;
         end else begin
           requested[2*g+1:2*g] <= requested[2*g+1:2*g] | ({2{ask0[g]}} & fresh0) | ({2{ask1[g]}} & fresh1);
-          arrived[2*g+1:2*g] <= arrived[2*g+1:2*g] | ({2{return_onehot[g]}} & return_sectors & outstanding[2*g+1:2*g]);
+          arrived[2*g+1:2*g] <= arrived[2*g+1:2*g] | ({2{return_onehot[g]}} & return_sectors & return_sent & outstanding[2*g+1:2*g]);
         end
       end
 

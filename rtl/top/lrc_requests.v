@@ -3,7 +3,9 @@
 // and all of its unsent sectors go out as one request. The slot's window is looked up with
 // the pick and its line in the next cycle, so the line has a cycle of its own to reach the
 // request registers at the sector ports. Nothing is queued, so withheld credits can never
-// overflow anything.
+// overflow anything. A picked request is at the pins three cycles after its pick: for the
+// slot of a registered return, the sectors held in the three stages (picked, lookup and
+// request registers) are given back as not yet requested.
 module lrc_requests #(
   parameter LINES = 32
 ) (
@@ -14,6 +16,8 @@ module lrc_requests #(
   input  wire [5:0]          set_slot1,
   input  wire [1:0]          set_sectors1,
   output reg  [127:0]        unsent,
+  input  wire [5:0]          probe_slot,
+  output wire [1:0]          probe_unsent,
   input  wire [41*LINES-1:0] entry_lines,
   input  wire [447:0]        slot_windows,
   output reg                 sreq_valid,
@@ -169,5 +173,12 @@ module lrc_requests #(
       sreq_tag <= 6'd0;
     end
   end
+
+  // Sectors of probe_slot held in the three stages. A registered return was at the pins in the
+  // cycle before this one, before any of these requests: the request registers' content is at
+  // the pins only in this cycle.
+  assign probe_unsent = ({2{picked_valid & (picked_slot == probe_slot)}} & picked_sectors)
+                      | ({2{lookup_valid & (lookup_slot == probe_slot)}} & lookup_sectors)
+                      | ({2{sreq_valid & (sreq_tag == probe_slot)}} & sreq_sectors);
 
 endmodule
