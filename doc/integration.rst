@@ -172,8 +172,8 @@ Bring-up runs as follows.
    at least four ``ring_clk`` cycles, then release them in either order.
 3. Let the memory side grant credits from the sixth ``clk`` cycle after
    ``rst_n`` rises.
-4. Offer loads once ``ld_ready`` rises, within about five ring cycles after the
-   later of the two releases.
+4. Offer loads once ``ld_ready`` rises, within six ring cycles and twelve core
+   cycles of the later of the two releases, while ``ring_clk`` runs.
 5. Program the ring registers when settings other than the reset values are
    wanted. This can be done at any time.
 

@@ -191,7 +191,7 @@ Ports
      - out
      - 88
      - clk, ring_clk
-     - scan chain outputs, bits 63:0 at 0 in functional mode
+     - scan chain outputs, all at 0 in functional mode
 
 The setup and hold budgets of these ports are given in the integration notes,
 section Port timing.
@@ -254,9 +254,9 @@ same edge. ``ld_ready`` is a register output and does not depend on
 until a load is taken, and it takes no payload in a cycle without
 ``ld_ready``.
 
-The unit can take loads in consecutive cycles until its two-warp queue is full,
-and sustains one fully coalesced 32-bit load every two cycles (the
-specification, section Throughput and latency). ``ld_ready`` is 0 in reset,
+From idle the unit takes two loads in consecutive cycles, which fill its
+two-warp queue. It sustains one fully coalesced 32-bit load every two cycles
+(the specification, section Throughput and latency). ``ld_ready`` is 0 in reset,
 until the first capture of the ring settings after a core reset, and while the
 unit enable (ring register 0, bit 0) is 0.
 
@@ -276,11 +276,13 @@ written back in a cycle.
 Without contention, ``wb_valid`` of a load is at the pins 9 cycles after the
 cycle in which the last sector of the windows that it needs is at the
 ``sret_*`` pins. That is the last sector requested on those windows, which can
-be one that only another load needs. The bound is 12 cycles. With other loads
-merging or retiring at the same time the writeback can come later.
+be one that only another load needs. The bound of 12 cycles holds without
+contention. With other loads merging or retiring at the same time the writeback
+can come later, and no bound is given.
 
 A load whose lanes are all inactive or faulted needs no sector and is written
-back through the same path, with all lanes' data at 0.
+back through the same path, with all lanes' data at 0, 11 cycles after it is
+at the pins when the unit is idle.
 
 Sector request and credits
 ==========================
@@ -394,11 +396,13 @@ The ring carries writes only, and no register can be read back.
 
 .. end of ring register map
 
-A write to register 0 or 1 reaches the core within about one ring cycle and
-four core cycles, and loads picked after that use it. A lower cap does not
-release lines already in flight, and no new line is started until the count
-has fallen under the new cap. A cap of 0 acts as 1, and a cap above ``LINES``
-acts as ``LINES``.
+A write to register 0 or 1 that the stop takes at a ring edge is in force from
+the fourth rising edge of ``clk`` after the next ring edge, or one edge later,
+and loads picked after that use it. A lower cap does not release lines already
+in flight, and no new line is started until the count has fallen under the new
+cap. A cap of 0 acts as 1, and a cap above ``LINES`` acts as ``LINES``.
+``ring_clk`` may stop once the core has captured its settings. The core keeps
+them, and after a core reset ``ld_ready`` stays 0 until the ring runs again.
 
 For example, the word ``0x2110`` sets the cap to 16 in the third unit of the
 chain. The first unit forwards it as ``0x1110``, the second as ``0x0110``, and
@@ -427,8 +431,9 @@ No port takes a transfer while the logic behind it is in reset.
      - After a core reset
    * - ``ld_ready``
      - 0
-     - 0 until the first capture of the ring settings, within about five ring
-       cycles of the end of reset when the ring is running
+     - 0 until the first capture of the ring settings, within six ring cycles
+       and twelve core cycles of the later of the two releases, while
+       ``ring_clk`` runs
    * - ``ld_*`` inputs
      - ignored
      - taken from the first cycle with ``ld_ready`` at 1
@@ -451,20 +456,26 @@ No port takes a transfer while the logic behind it is in reset.
 
 A ring reset alone leaves the core ports working. During it
 ``ring_out_valid`` and ``ring_out_data`` are 0 and ``ring_in_*`` is ignored. At
-its end both registers return to their reset values, and the core captures
-those values (unit enabled, clock gating on, cap ``LINES``) within about one
-ring cycle and four core cycles. A ring word in the first ring cycle after the
-ring reset is taken.
+its end both registers return to their reset values, and the core has those
+values (unit enabled, clock gating on, cap ``LINES``) from the fourth rising
+edge of ``clk`` after the ring edge that follows the reset's exit edge, or one
+edge later. During the ring reset the core either keeps the settings it had or
+already uses the reset values, and a write that the stop takes in the ring
+cycle before the reset enters can be lost. A ring word in the first ring cycle
+after the ring reset is taken.
 
 A core reset alone does not disturb the ring. Words keep being forwarded and
 consumed, and a write during the core reset is held by the ring stop and
 captured by the core after its reset. The core's first capture after the reset
 needs a change of the ring stop's toggle that the core sees after the reset,
 whichever value the toggle stands at. It is the stop's answer to the resend
-request, two ring cycles after the end of the reset at the earliest, or the
-toggle of a write that the stop takes near the end of the reset. Without such a
-write, ``ld_ready`` therefore stays 0 for at least two ring cycles after the end
-of a core reset.
+request, or the toggle of a write that the stop takes near the end of the
+reset. The stop flips the toggle in each ring cycle in which it sees the
+request, up to three times for one reset, so a core reset that ends within two
+ring cycles of the previous reset's first capture can take one of those flips
+as its own first capture. Otherwise the answer comes two ring cycles after the
+end of the reset at the earliest, and without such a write ``ld_ready`` stays 0
+for at least two ring cycles after the end of a core reset.
 
 The memory side must treat a core reset as the loss of all credits that it has
 granted, and grant afresh no earlier than the cycle given in section Sector
@@ -475,7 +486,8 @@ granted. Otherwise a stale return could name a slot that a new request has
 taken, and it would be written as that request's data. A new load can take a
 slot and mark its sectors for request before that first credit, and a stale
 return to the slot is still dropped then, because only sectors that have been
-sent are outstanding.
+sent are outstanding. A sector counts as sent from the cycle in which its
+request is at the pins.
 
 Collisions and ordering
 =======================
@@ -539,8 +551,7 @@ Scan
 
 The scan ports are used only in the shift mode, with ``scan_en`` and
 ``scan_mode`` at 1 and both clocks at 10 ns. In functional mode both must be 0
-and ``scan_in`` is ignored. ``scan_out[63:0]`` then reads 0, and bits 64 to 87
-carry the last register of each of the top's own chains. Chain ``16*k+c`` (c
-from 0 to 15) runs through partition k, chains 64 to 86 through the top's
-``clk`` registers and chain 87 through its ``ring_clk`` registers. No chain
-holds more than 400 flops.
+and ``scan_in`` is ignored. All 88 bits of ``scan_out`` then read 0. Chain
+``16*k+c`` (c from 0 to 15) runs through partition k, chains 64 to 86 through
+the top's ``clk`` registers and chain 87 through its ``ring_clk`` registers. No
+chain holds more than 400 flops.

@@ -190,7 +190,8 @@ for two free slots.
 Returns arrive at up to one a cycle with no back-pressure and in any order.
 Each is registered at the port and written in the next cycle into the line
 buffer row of its tag, with a mask of the sectors that ``sret_sectors`` marks
-and that are outstanding (requested, sent and not yet arrived). Other sectors,
+and that are outstanding (requested, sent and not yet arrived). A sector counts
+as sent from the cycle in which its request is at the pins. Other sectors,
 including those of requests made before a core reset, are dropped.
 
 Merge
@@ -512,7 +513,8 @@ Settings crossing
 The ring stop holds the settings as a 10-bit bus (``unit_enable``,
 ``cg_enable`` and ``cap[7:0]``) and a toggle. It flips the toggle one ring cycle
 after each write to register 0 or 1, in its first cycle after a ring reset, and
-when the core asks for a resend. The core synchronizes the toggle with a
+in each ring cycle in which it sees the core's resend request. The core
+synchronizes the toggle with a
 two-register synchronizer and captures the whole bus on each edge of the
 synchronized toggle. It never samples the bus at any other time. The
 synchronizer and the register that holds the last toggle value seen are left
@@ -1011,7 +1013,9 @@ against the reference model and the port rules of the interface specification:
 no more requests since a reset than credits received five cycles earlier, no
 sector requested again while outstanding, no more lines in flight than the
 cap, no ``ld_ready`` within two ring cycles of the end of a core reset unless a
-ring write has flipped the toggle near it, outputs at 0 in reset and payloads
+ring write has flipped the toggle near it or the reset ended within two ring
+cycles of the previous reset's first capture (a case that the check does not
+allow for), outputs at 0 in reset and payloads
 at 0 without their valid. Its memory side keeps to its own part of the
 interface and fails the run when it does not: at most 64 credits unspent, the
 first credit after a reset in the sixth cycle after ``rst_n`` rises or later,
@@ -1039,7 +1043,11 @@ pass for fresh data. Each run is one ``+test`` argument of the bench, built at
      - credits given during a core reset, which are lost, then exactly 3, 1, 5
        and 7 credits for one load of twelve two-sector and four one-sector
        requests, each count checked, then random loads on 128 lines, returns
-       after 20 to 120 cycles, credits withheld for 50 of every 120 cycles
+       after 20 to 120 cycles, credits withheld for 50 of every 120 cycles.
+       Last, after a core reset, one load on both sectors of window 0 of a
+       line and one credit, with a return of the complement of the memory
+       image to slot 0 one to four cycles after the credit, ahead of its
+       request, which must be dropped
    * - ``hits``
      - random loads of up to three lines from a pool of six, returns in order
        after 4 to 30 cycles, so that most leaders hit lines in flight
@@ -1095,9 +1103,9 @@ traffic, so that an entry that is never freed shows. The same bench runs as
 extra benches at 24 lines (``stride``, ``full`` and ``mixed``) and at 32 lines
 (``full`` and ``mixed``). The steps added to ``credits``, ``stride``,
 ``core_reset``, ``first_write`` and ``full`` also run alone as
-``credit_count``, ``pending_row``, ``slot_reuse``, ``stale_return``,
-``toggle_reset`` and ``entry_return``, while sign-off's bench check, which
-takes at most twelve runs, reaches them through the five runs.
+``credit_count``, ``early_return``, ``pending_row``, ``slot_reuse``,
+``stale_return``, ``toggle_reset`` and ``entry_return``, while sign-off's bench
+check, which takes at most twelve runs, reaches them through the five runs.
 The tracking protocol is model-checked as described
 in section Line tracking protocol. Each finding of the design review has a
 test or run, listed with its status in the design review.
