@@ -63,51 +63,51 @@ only, and the partition's final report the partition alone at its ``clk`` pin.
    * - ``clk``
      - slow
      - all 24,995 registers of both levels
-     - 330.5 to 404.0
-     - 354.1
-     - 73.5
+     - 346.7 to 411.9
+     - 364.3
+     - 65.2
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
      - all 24,995 registers of both levels
-     - 168.1 to 203.5
-     - 180.3
-     - 35.5
+     - 179.7 to 216.1
+     - 189.2
+     - 36.4
      - ``build/flat/func_fast.rpt``
    * - ``clk``
      - slow
      - the top's 7,359 registers
-     - 346.3 to 404.0
-     - 361.2
-     - 57.7
+     - 357.8 to 411.9
+     - 374.1
+     - 54.1
      - ``build/pnr/lrc_top/reports/final.rpt``
    * - ``clk``
      - slow
      - 88 SRAM clock pins
-     - 329.1 to 380.4
+     - 345.3 to 378.4
      -
      -
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
      - 88 SRAM clock pins
-     - 169.8 to 200.3
+     - 184.9 to 201.7
      -
      -
      - ``build/flat/func_fast.rpt``
    * - ``ring_clk``
      - slow
      - 35 registers of the ring stop
-     - 41.5 to 42.0
-     - 41.8
-     - 0.5
+     - 37.0 to 38.8
+     - 38.3
+     - 1.7
      - ``build/flat/func_slow.rpt``
    * - ``ring_clk``
      - fast
      - 35 registers of the ring stop
-     - 21.7 to 22.1
-     - 22.0
-     - 0.4
+     - 18.9 to 20.4
+     - 20.0
+     - 1.5
      - ``build/flat/func_fast.rpt``
    * - partition ``clk``
      - slow
@@ -117,13 +117,14 @@ only, and the partition's final report the partition alone at its ``clk`` pin.
      - 29.2
      - ``build/pnr/lrc_part/reports/final.rpt``
 
-In the flat slow run the four partitions' means are 343.5, 356.1, 366.7 and
-338.4 ps against the top's 361.2 ps. The SRAM clock pins are clocked early on
+In the flat slow run the four partitions' means are 362.7, 354.6, 364.8 and
+358.9 ps against the top's 374.1 ps. The SRAM clock pins are clocked early on
 purpose, to cover the macros' hold time.
 
 The Liberty models carry the same delay as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin, which a timer uses in place of
-a tree inside the block. Their tables run over the input slew from 0 to 313 ps.
+a tree inside the block. Their tables run over the input slew from 0 to about
+310 ps.
 
 .. list-table::
    :header-rows: 1
@@ -134,23 +135,23 @@ a tree inside the block. Their tables run over the input slew from 0 to 313 ps.
      - ``ring_clk`` min (ps)
      - ``ring_clk`` max (ps)
    * - ``views/lrc_top_slow.lib``
-     - 271.4 to 321.4
-     - 361.5 to 415.8
-     - 18.0 to 60.9
-     - 20.7 to 63.4
+     - 294.1 to 349.4
+     - 370.7 to 421.5
+     - 24.8 to 82.7
+     - 27.7 to 85.8
    * - ``views/lrc_top_typical.lib``
-     - 202.2 to 245.9
-     - 269.4 to 318.6
-     - 14.0 to 52.2
-     - 16.3 to 54.3
+     - 223.5 to 270.1
+     - 276.1 to 325.1
+     - 19.0 to 68.9
+     - 21.6 to 71.6
    * - ``views/lrc_top_fast.lib``
-     - 162.5 to 200.2
-     - 220.3 to 264.6
-     - 11.8 to 44.6
-     - 14.0 to 46.5
+     - 181.7 to 219.9
+     - 225.5 to 268.1
+     - 16.0 to 57.9
+     - 18.5 to 60.5
    * - ``views/lrc_part_slow.lib``
-     - 143.1 to 185.1
-     - 195.2 to 245.7
+     - 144.0 to 194.0
+     - 184.2 to 235.2
      -
      -
 
@@ -384,7 +385,7 @@ straps cross its M5 stripes. The drops of the two levels therefore add.
    * - Top
      - 2.5%
      - 2.27%
-     - 2.19%
+     - 2.18%
      - line buffer straps and north M6 pair
    * - Partition
      - 0.5%
@@ -392,8 +393,8 @@ straps cross its M5 stripes. The drops of the two levels therefore add.
      - 0.42%
      - 0.24 um straps centred on each macro, tree buffers on straps
 
-The figures are those of the sign-off runs of release 1.1 (run record
-"Release 1.1"), on the feed model of the run record Static IR drop at the bumps
+The figures are those of the sign-off runs of release 1.2 (run record
+"Release 1.2"), on the feed model of the run record Static IR drop at the bumps
 and crossings. Together the levels reach 2.73% on ``VDD``. Both
 rest on the register files' typical-only Liberty power on the workload, so
 they are estimates.

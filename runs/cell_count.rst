@@ -2,8 +2,11 @@
 Cells by origin
 ===============
 
-Release 1.1 places 137,572 cells: 22,904 in each partition and 45,956 at the
-top, from the same 108,297 that synthesis gives. Release 1.0 (commit
+Release 1.2 places 139,559 cells: 22,904 in each partition and 47,943 at the
+top, from 108,622 that synthesis gives. Release 1.1 placed 137,572 (45,956 at
+the top) from 108,297. Release 1.2's top differs from 1.1's by its RTL change,
+which drops returns ahead of their request, and by the new placement and repair
+that came with it (run record "Returns ahead of their request"). Release 1.0 (commit
 ``2f25d56``) placed 152,542 (4 x 25,034 + 52,406). Taps, fill and macros are
 left out, as in sign-off's count of placed cells. The sections after the table
 describe the study of release 1.0's layouts (the baseline rebuild of commit
@@ -26,19 +29,22 @@ Origins
    * - Origin
      - Instance names
      - Partition, 1.0
-     - Partition, 1.1
+     - Partition, 1.1 and 1.2
      - Top, 1.0
      - Top, 1.1
+     - Top, 1.2
    * - Synthesized logic, scan flops included
      - as in the synthesized netlist
      - 18,421
      - 18,468
      - 33,047
      - 33,321
+     - 33,130
    * - Scan output gates
      - ``scan_out_N_gate``
      - 0
      - 0
+     - 24
      - 24
      - 24
    * - Clock tree
@@ -47,35 +53,41 @@ Origins
      - 215
      - 727
      - 849
+     - 711
    * - Hold repair
      - ``holdN``
      - 3,900
      - 1,883
      - 8,188
      - 3,259
+     - 3,213
    * - Setup repair
      - ``rebufferN``, ``remapN``
      - 1,030
      - 950
      - 6,083
      - 4,776
+     - 7,080
    * - Slew, load and length repair
      - ``load_slewN``
      - 3
      - 5
      - 369
      - 188
+     - 258
    * - Port buffers
      - ``inputN``, ``outputN``, ``scan_in_N_buffer``, ``*port_buffer``
      - 1,374
      - 1,374
      - 3,455
      - 3,474
+     - 3,462
    * - Tie cells
      - any name, by their masters ``TIEHI`` and ``TIELO``
      - 52
      - 9
      - 513
+     - 65
      - 65
    * - Placed cells
      -
@@ -83,6 +95,7 @@ Origins
      - 22,904
      - 52,406
      - 45,956
+     - 47,943
 
 In release 1.1, hold buffers end at scan inputs on 240 of the top's 7,394
 scan flops (302 buffers) and on 100 of each partition's 4,409 (110 buffers),
@@ -90,7 +103,10 @@ against 2,918 (4,405) and 1,005 (1,105) in release 1.0. At the top of release
 1.1, 1,357 hold buffers end at partition pins (on 1,088 pins), against 394 in
 release 1.0, since the partition's views ask for more hold at its inputs now
 that the partition pads less inside. Revision B adds 133 cells to the top of
-release 1.1 and resizes 1, and 80 and 5 to that of release 1.0.
+release 1.1 and resizes 1, and 80 and 5 to that of release 1.0. In release
+1.2, hold buffers at the top end at scan inputs on 244 pins (317 buffers) and
+at partition pins on 1,116 pins (1,117), and revision B adds 76 cells and
+resizes 1.
 
 The scan swap replaces each flop with its scan twin under the same name, so
 scan flops count as synthesized logic. It would also put an inverter

@@ -11,7 +11,10 @@ extra benches at 24 and 32 lines. The bars are 85% of the 30 and 70% of the 20.
 Both levels were run with signoff 1.6d as
 ``signoff run signoff/lrc_{part,top}.toml -j 4 --only lock,design,bench,mutants,coverage``,
 first on the committed bench and then on the bench with the two steps described
-below. The RTL was the same in both runs, and so was the draw.
+below. The RTL was the same in both runs, and so was the draw. The last column
+is the recorded sign-off run of release 1.2 (commit ``21c7d71``), whose top RTL
+drops returns ahead of their request. The top's draw changed with it, and the
+partition's did not.
 
 .. list-table::
    :header-rows: 1
@@ -20,25 +23,33 @@ below. The RTL was the same in both runs, and so was the draw.
      - Draw
      - Before
      - After
+     - Release 1.2
    * - Partition
      - all
      - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
    * - Partition
      - control
      - 16 of 20 (80%)
      - 18 of 20 (90%)
+     - 18 of 20 (90%)
    * - Top
      - all
      - 26 of 30 (86.7%)
      - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
    * - Top
      - control
      - 20 of 20 (100%)
      - 20 of 20 (100%)
+     - 19 of 20 (95%)
 
 The top's four survivors are the same mutants before and after, and all four
-are argued equivalent below, so the top still stands exactly at its bar. Lines
+are argued equivalent below, so the top still stands exactly at its bar. In
+release 1.2 sign-off's own proof settled top mutant 22 as equivalent, and the
+draw took top mutant 101 (control), the top's copy of partition mutant 99 in
+``u_part3``, which survives for the same reason. Lines
 and branches stayed at 100% at both levels (217 and 84 at the partition, 742
 and 250 at the top). The partition's run took 9 min before and 11 min after,
 and the top's 29 min before and 31 min after, on a machine shared with layout
@@ -99,6 +110,11 @@ Survivors
      - 24 (all)
      - ``lrc_retire.v:68``, reset value of ``pick_load`` 1 instead of 0
      - argued equivalent
+   * - Top (1.2)
+     - 101 (control)
+     - ``lrc_leader.v:172``, ``record_fields`` of ``u_part3`` stuck at 1 as
+       the load enable of ``record_windows``
+     - argued equivalent, as partition 99
 
 Pending bits in every load slot
 ===============================

@@ -120,6 +120,13 @@ as the mirror image of A's row.
      - not read
      - 133, 1 resized
      - 0
+   * - B's budgets, release 1.2's A, the ECO unchanged
+     - mirrored
+     - limits, A's return padding sized, timing to 25 ps
+     - 56.0
+     - not read
+     - 76, 1 resized
+     - 0
 
 Slacks are the flow's, in ps, setup at the slow corner and hold at the fast
 one, with B's budgets. The second run also left two pins of other nets over
@@ -150,6 +157,12 @@ and sized one of A's hold cells down: 134 changed cells, 0.29% of A's 45,956.
 A's sector return paths had 57.6 ps with B's budgets before the move and
 56.9 ps after it, and B's worst path anywhere 27.1 ps of setup and 13.8 ps of
 hold, by the flow's timing. Sign-off's figures for B are in the release record.
+
+On the top of release 1.2, whose RTL drops returns ahead of their request, B's
+unchanged ECO script added 76 cells and sized one of A's hold cells: 77
+changed cells, 0.16% of A's 47,943. A's sector return paths had 64.1 ps with
+B's budgets before the move and 56.0 ps after it, and B's worst path anywhere
+44.9 ps of setup and 12.5 ps of hold, by the flow's timing.
 
 Release 1.0's final top, rebuilt from a clean checkout of commit ``2f25d56`` equal to
 the working build, A's sector return paths had 53.5 ps with B's budgets

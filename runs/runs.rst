@@ -508,6 +508,22 @@ real ports, partitions and macros and rough logic.
      -
      - 0
      - 6,588
+   * - Release 1.2: top, returns ahead of their request dropped
+     - Finished, extracted, GDS; 47,943 placed cells against 45,956
+     - 34.1
+     - 0.0
+     - 12.6
+     - 136
+     - 0
+     - 6,777
+   * - Release 1.2: revision B on that top, its ECO unchanged
+     - Finished, extracted, GDS; 76 cells added, 1 resized (0.16%)
+     - 44.9
+     - 0.0
+     - 12.5
+     -
+     - 0
+     - 6,783
 
 The records beside this table explain the partition's first route, the congestion in
 the top's band, the partition's IR drop, the top's first route, the top's first sign-off
@@ -515,4 +531,5 @@ misses, the sign-off runs of the first full pass, flat timing, the trial of revi
 pin move, the IR drop at the bumps and crossings, the closing sign-off runs, the mutant
 survivors, the cells by origin and revision B's ECO, and for release 1.1 the
 scan order, the hold repair margins, tie sharing, the clock tree tries, the
-setup margins, the port buffers and the partition's outline.
+setup margins, the port buffers and the partition's outline, and for release
+1.2 the returns ahead of their request.
