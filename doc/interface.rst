@@ -469,13 +469,15 @@ consumed, and a write during the core reset is held by the ring stop and
 captured by the core after its reset. The core's first capture after the reset
 needs a change of the ring stop's toggle that the core sees after the reset,
 whichever value the toggle stands at. It is the stop's answer to the resend
-request, or the toggle of a write that the stop takes near the end of the
-reset. The stop flips the toggle in each ring cycle in which it sees the
-request, up to three times for one reset, so a core reset that ends within two
-ring cycles of the previous reset's first capture can take one of those flips
-as its own first capture. Otherwise the answer comes two ring cycles after the
-end of the reset at the earliest, and without such a write ``ld_ready`` stays 0
-for at least two ring cycles after the end of a core reset.
+request, or the toggle of a write that the stop takes near the end of the reset.
+The stop sees the request through two ring stages and flips the toggle in each
+ring cycle in which it sees it, so it goes on flipping for up to two ring cycles
+after the request drops at the core's first capture or at the start of the next
+core reset. A core reset that ends within those two ring cycles can take one of
+those flips as its own first capture, whether it began after the previous
+reset's first capture or before it. Otherwise the answer comes two ring cycles
+after the end of the reset at the earliest, and without such a write
+``ld_ready`` stays 0 for at least two ring cycles after the end of a core reset.
 
 The memory side must treat a core reset as the loss of all credits that it has
 granted, and grant afresh no earlier than the cycle given in section Sector

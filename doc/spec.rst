@@ -1014,8 +1014,8 @@ no more requests since a reset than credits received five cycles earlier, no
 sector requested again while outstanding, no more lines in flight than the
 cap, no ``ld_ready`` within two ring cycles of the end of a core reset unless a
 ring write has flipped the toggle near it or the reset ended within two ring
-cycles of the previous reset's first capture (a case that the check does not
-allow for), outputs at 0 in reset and payloads
+cycles of the drop of the previous reset's resend request, at its first capture
+or at the start of this reset (a case that the check does not allow for), outputs at 0 in reset and payloads
 at 0 without their valid. Its memory side keeps to its own part of the
 interface and fails the run when it does not: at most 64 credits unspent, the
 first credit after a reset in the sixth cycle after ``rst_n`` rises or later,
