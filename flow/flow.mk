@@ -128,8 +128,13 @@ $(eval $(call pnr_stage,TOP,2_scan_swap,flow/scan_swap.tcl,$(TOP_PNR)/1_floorpla
 $(eval $(call pnr_stage,TOP,3_macros,flow/lrc_top/macros.tcl,$(TOP_PNR)/2_scan_swap.odb $(PART_VIEWS)))
 $(eval $(call pnr_stage,TOP,4_pdn,flow/lrc_top/pdn.tcl,$(TOP_PNR)/3_macros.odb $(PART_VIEWS)))
 $(eval $(call pnr_stage,TOP,5_scan_chains,flow/scan_chains.tcl,$(TOP_PNR)/4_pdn.odb $(PART_VIEWS),,SCAN_OUT_GATE=1))
+# The top keeps none of the placer's own buffering. Kept, it left 3,299 setup buffers at
+# placement, among them the entry line lookup's selects drawn up the channel between u_part0 and
+# u_part1 to a buffer 110 um above the band and back; setup repair came to 7,080 cells at the end
+# (47,943 placed). Left to the repairs after the tree, it came to 3,753 (45,487 placed). In the
+# partition it made no difference (22,912 placed cells against 22,904), which keeps both rounds.
 $(eval $(call pnr_stage,TOP,6_place,flow/place.tcl,$(TOP_PNR)/5_scan_chains.odb $(PART_VIEWS),$(TOP_PNR)/6_place.v,\
-    $(TOP_ADJUSTMENTS) $(TIE_SHARING)))
+    $(TOP_ADJUSTMENTS) $(TIE_SHARING) PLACE_KEEP_REPAIR=0))
 
 # The top's clock tree, routing and finished layout, with the partitions as blocks
 TOP_ROUTE_COMMON := flow/report.tcl $(TOP_SDC) $(PART_VIEWS)

@@ -5,7 +5,12 @@ read_sdc $::env(SDC_FILE)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Timing-driven placement buffers and sizes the netlist twice while it spreads the cells (at
+# overflows of 0.3 and 0.18), on estimates of places that still move. PLACE_KEEP_REPAIR = 0 keeps
+# none of those changes, and leaves the buffering to the repairs after the clock tree, on settled
+# places; the default keeps both rounds.
+set keep_repair [expr {[info exists ::env(PLACE_KEEP_REPAIR)] ? $::env(PLACE_KEEP_REPAIR) : 1}]
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow $keep_repair
 
 estimate_parasitics -placement
 repair_design
