@@ -689,17 +689,17 @@ figures in the table of section Levels, about 105,000 cells at 32 lines. We set
 nearest the plan: about 108,000 cells, 15% under it. No function was padded or
 cut to get there.
 
-As placed, the unit has 139,559 cells (4 x 22,904 + 47,943), 9.9% over the
-estimate of about 127,000, and we plan with about 140,000 from here on. The
-layout adds 30,900 cells to the synthesized 108,600. Hold repair at the fast
-corner adds 10,700 of them, most of them on register data, on the SRAMs' inputs
-(50 ps of hold time) and at the partitions' pins, and 760 on scan inputs.
-Setup repair adds 10,900, port buffers 9,000, which sign-off's electrical check
-needs at every port, the clock trees 1,600 and tie cells 100. Release 1.0
-placed 152,542 cells. Its chains were ordered before the clock tree existed,
-which padded 8,800 scan inputs, it padded hold to 10 ps on wires whose clock
-estimate ran late, and it gave every constant pin its own tie cell. The run
-record on cells by origin gives each level's count.
+As placed, the unit has 137,103 cells (4 x 22,904 + 45,487), 8.0% over the
+estimate of about 127,000, and we plan with about 138,000 from here on. The
+layout adds 28,500 cells to the synthesized 108,600. Hold repair at the fast
+corner adds 10,100 of them, most of them on register data, on the SRAMs' inputs
+(50 ps of hold time) and at the partitions' pins, and 600 on scan inputs. Setup
+repair adds 7,600, port buffers 9,000, which sign-off's electrical check needs
+at every port, the clock trees 1,400, slew and load repair 1,400 and tie cells
+100. Release 1.0 placed 152,542 cells. Its chains were ordered before the clock
+tree existed, which padded 8,800 scan inputs, it padded hold to 10 ps on wires
+whose clock estimate ran late, and it gave every constant pin its own tie cell.
+The run record on cells by origin gives each level's count.
 
 Partition
 ---------

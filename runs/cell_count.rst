@@ -2,11 +2,14 @@
 Cells by origin
 ===============
 
-Release 1.2 places 139,559 cells: 22,904 in each partition and 47,943 at the
-top, from 108,622 that synthesis gives. Release 1.1 placed 137,572 (45,956 at
-the top) from 108,297. Release 1.2's top differs from 1.1's by its RTL change,
-which drops returns ahead of their request, and by the new placement and repair
-that came with it (run record "Returns ahead of their request"). Release 1.0 (commit
+Release 1.3 places 137,103 cells: 22,904 in each partition and 45,487 at the
+top, from 108,622 that synthesis gives. Its top keeps none of the placer's own
+buffering (run record "The placer's own buffering (top)"). Release 1.2 placed
+139,559 (47,943 at the top) from the same netlists, and release 1.1 137,572
+(45,956 at the top) from 108,297. Release 1.2's top differs from 1.1's by its
+RTL change, which drops returns ahead of their request, and by the new
+placement and repair that came with it (run record "Returns ahead of their
+request"). Release 1.0 (commit
 ``2f25d56``) placed 152,542 (4 x 25,034 + 52,406). Taps, fill and macros are
 left out, as in sign-off's count of placed cells. The sections after the table
 describe the study of release 1.0's layouts (the baseline rebuild of commit
@@ -29,10 +32,11 @@ Origins
    * - Origin
      - Instance names
      - Partition, 1.0
-     - Partition, 1.1 and 1.2
+     - Partition, 1.1 to 1.3
      - Top, 1.0
      - Top, 1.1
      - Top, 1.2
+     - Top, 1.3
    * - Synthesized logic, scan flops included
      - as in the synthesized netlist
      - 18,421
@@ -40,10 +44,12 @@ Origins
      - 33,047
      - 33,321
      - 33,130
+     - 33,682
    * - Scan output gates
      - ``scan_out_N_gate``
      - 0
      - 0
+     - 24
      - 24
      - 24
      - 24
@@ -54,6 +60,7 @@ Origins
      - 727
      - 849
      - 711
+     - 517
    * - Hold repair
      - ``holdN``
      - 3,900
@@ -61,6 +68,7 @@ Origins
      - 8,188
      - 3,259
      - 3,213
+     - 2,615
    * - Setup repair
      - ``rebufferN``, ``remapN``
      - 1,030
@@ -68,6 +76,7 @@ Origins
      - 6,083
      - 4,776
      - 7,080
+     - 3,753
    * - Slew, load and length repair
      - ``load_slewN``
      - 3
@@ -75,6 +84,7 @@ Origins
      - 369
      - 188
      - 258
+     - 1,334
    * - Port buffers
      - ``inputN``, ``outputN``, ``scan_in_N_buffer``, ``*port_buffer``
      - 1,374
@@ -82,11 +92,13 @@ Origins
      - 3,455
      - 3,474
      - 3,462
+     - 3,497
    * - Tie cells
      - any name, by their masters ``TIEHI`` and ``TIELO``
      - 52
      - 9
      - 513
+     - 65
      - 65
      - 65
    * - Placed cells
@@ -96,6 +108,7 @@ Origins
      - 52,406
      - 45,956
      - 47,943
+     - 45,487
 
 In release 1.1, hold buffers end at scan inputs on 240 of the top's 7,394
 scan flops (302 buffers) and on 100 of each partition's 4,409 (110 buffers),
@@ -106,7 +119,9 @@ that the partition pads less inside. Revision B adds 133 cells to the top of
 release 1.1 and resizes 1, and 80 and 5 to that of release 1.0. In release
 1.2, hold buffers at the top end at scan inputs on 244 pins (317 buffers) and
 at partition pins on 1,116 pins (1,117), and revision B adds 76 cells and
-resizes 1.
+resizes 1. In release 1.3 they end at scan inputs on 136 pins (156 buffers) and
+at partition pins on 856 pins (967), and revision B adds 128 cells and
+resizes 3.
 
 The scan swap replaces each flop with its scan twin under the same name, so
 scan flops count as synthesized logic. It would also put an inverter

@@ -524,6 +524,54 @@ real ports, partitions and macros and rough logic.
      -
      - 0
      - 6,783
+   * - Release 1.3 try: top, soft blockages over the channels beside the partitions
+     - Clock tree, stopped on 143.9 ps of skew; placement -234.7 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Release 1.3 try: top, slack given back for area (``-spend_slack 1``)
+     - Finished, extracted, GDS; 46,200 placed cells, dropped
+     - 31.8
+     - 0.0
+     - 12.6
+     - 18
+     - 0
+     - 6,618
+   * - Release 1.3 try: top, no buffering kept by placement, and slack given back for area
+     - Finished, extracted, GDS; 45,685 placed cells, dropped
+     - 38.6
+     - 0.0
+     - 12.3
+     - 39
+     - 0
+     - 6,567
+   * - Release 1.3 try: partition, no buffering kept by placement
+     - Finished, extracted, GDS; 22,912 placed cells against 22,904, dropped
+     - 30.9
+     - 0.0
+     - 11.0
+     -
+     - 0
+     -
+   * - Release 1.3: top, no buffering kept by placement
+     - Finished, extracted, GDS; 45,487 placed cells against 47,943
+     - 37.7
+     - 0.0
+     - 13.0
+     - 22
+     - 0
+     - 6,567
+   * - Release 1.3: revision B on that top, its ECO unchanged
+     - Finished, extracted, GDS; 128 cells added, 3 resized (0.29%)
+     - 39.0
+     - 0.0
+     - 11.6
+     -
+     - 0
+     - 6,577
 
 The records beside this table explain the partition's first route, the congestion in
 the top's band, the partition's IR drop, the top's first route, the top's first sign-off
@@ -531,5 +579,6 @@ misses, the sign-off runs of the first full pass, flat timing, the trial of revi
 pin move, the IR drop at the bumps and crossings, the closing sign-off runs, the mutant
 survivors, the cells by origin and revision B's ECO, and for release 1.1 the
 scan order, the hold repair margins, tie sharing, the clock tree tries, the
-setup margins, the port buffers and the partition's outline, and for release
-1.2 the returns ahead of their request.
+setup margins, the port buffers and the partition's outline, for release
+1.2 the returns ahead of their request, and for release 1.3 the placer's own
+buffering at the top.
