@@ -63,51 +63,51 @@ only, and the partition's final report the partition alone at its ``clk`` pin.
    * - ``clk``
      - slow
      - all 24,995 registers of both levels
-     - 346.7 to 411.9
-     - 364.3
-     - 65.2
+     - 318.8 to 392.5
+     - 342.9
+     - 73.7
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
      - all 24,995 registers of both levels
-     - 179.7 to 216.1
-     - 189.2
-     - 36.4
+     - 164.5 to 210.2
+     - 177.6
+     - 45.8
      - ``build/flat/func_fast.rpt``
    * - ``clk``
      - slow
      - the top's 7,359 registers
-     - 357.8 to 411.9
-     - 374.1
-     - 54.1
+     - 332.4 to 392.5
+     - 351.9
+     - 60.0
      - ``build/pnr/lrc_top/reports/final.rpt``
    * - ``clk``
      - slow
      - 88 SRAM clock pins
-     - 345.3 to 378.4
+     - 317.4 to 367.8
      -
      -
      - ``build/flat/func_slow.rpt``
    * - ``clk``
      - fast
      - 88 SRAM clock pins
-     - 184.9 to 201.7
+     - 167.2 to 194.8
      -
      -
      - ``build/flat/func_fast.rpt``
    * - ``ring_clk``
      - slow
      - 35 registers of the ring stop
-     - 37.0 to 38.8
-     - 38.3
-     - 1.7
+     - 36.9 to 38.3
+     - 37.5
+     - 1.4
      - ``build/flat/func_slow.rpt``
    * - ``ring_clk``
      - fast
      - 35 registers of the ring stop
-     - 18.9 to 20.4
-     - 20.0
-     - 1.5
+     - 17.6 to 18.7
+     - 18.1
+     - 1.1
      - ``build/flat/func_fast.rpt``
    * - partition ``clk``
      - slow
@@ -117,8 +117,8 @@ only, and the partition's final report the partition alone at its ``clk`` pin.
      - 29.2
      - ``build/pnr/lrc_part/reports/final.rpt``
 
-In the flat slow run the four partitions' means are 362.7, 354.6, 364.8 and
-358.9 ps against the top's 374.1 ps. The SRAM clock pins are clocked early on
+In the flat slow run the four partitions' means are 326.7, 336.8, 354.1 and
+339.0 ps against the top's 351.9 ps. The SRAM clock pins are clocked early on
 purpose, to cover the macros' hold time.
 
 The Liberty models carry the same delay as the ``min_clock_tree_path`` and
@@ -135,20 +135,20 @@ a tree inside the block. Their tables run over the input slew from 0 to about
      - ``ring_clk`` min (ps)
      - ``ring_clk`` max (ps)
    * - ``views/lrc_top_slow.lib``
-     - 294.1 to 349.4
-     - 370.7 to 421.5
-     - 24.8 to 82.7
-     - 27.7 to 85.8
+     - 263.4 to 319.5
+     - 346.3 to 413.0
+     - 18.3 to 61.2
+     - 20.9 to 64.0
    * - ``views/lrc_top_typical.lib``
-     - 223.5 to 270.1
-     - 276.1 to 325.1
-     - 19.0 to 68.9
-     - 21.6 to 71.6
+     - 200.6 to 249.1
+     - 264.9 to 322.4
+     - 14.2 to 52.4
+     - 16.3 to 54.7
    * - ``views/lrc_top_fast.lib``
-     - 181.7 to 219.9
-     - 225.5 to 268.1
-     - 16.0 to 57.9
-     - 18.5 to 60.5
+     - 165.1 to 206.2
+     - 218.5 to 267.2
+     - 11.9 to 44.8
+     - 13.9 to 46.8
    * - ``views/lrc_part_slow.lib``
      - 144.0 to 194.0
      - 184.2 to 235.2
@@ -385,7 +385,7 @@ straps cross its M5 stripes. The drops of the two levels therefore add.
    * - Top
      - 2.5%
      - 2.27%
-     - 2.18%
+     - 2.19%
      - line buffer straps and north M6 pair
    * - Partition
      - 0.5%
@@ -393,8 +393,8 @@ straps cross its M5 stripes. The drops of the two levels therefore add.
      - 0.42%
      - 0.24 um straps centred on each macro, tree buffers on straps
 
-The figures are those of the sign-off runs of release 1.2 (run record
-"Release 1.2"), on the feed model of the run record Static IR drop at the bumps
+The figures are those of the sign-off runs of release 1.3 (run record
+"Release 1.3"), on the feed model of the run record Static IR drop at the bumps
 and crossings. Together the levels reach 2.73% on ``VDD``. Both
 rest on the register files' typical-only Liberty power on the workload, so
 they are estimates.
@@ -565,12 +565,13 @@ and ``make handoff`` builds ``build/handoff/lrc_top_b`` with the rest
 copies them to ``views/lrc_top_b.lef`` and ``views/lrc_top_b_CORNER.lib``, and
 the cell in them is still ``lrc_top``.
 
-On the routed database now in ``build/pnr/lrc_top_b``, B's views pass the same
-check as A's, with 3,530 LEF pins against 3,530 in the DEF and the same counts
-of pins and arcs as A's models. The ``max_clock_tree_path`` of ``clk`` at the
-slow corner is 368.0 to 398.3 ps over the input slews against A's 364.1 to
-394.3 ps (``build/handoff/lrc_top_b/check_views.txt``). B's flat timing over
-both levels (``make flat-timing-b``) gives +30.6 ps of setup and +11.2 ps of
-hold between registers, 78.0 ps of skew and 407.4 ps of insertion delay. Its
+``make handoff`` checks B's views as it checks A's (``check_views.txt`` in
+its folder). The committed ``views/lrc_top_b.lef`` has 3,530 pins, as A's
+has. The
+``max_clock_tree_path`` of ``clk`` in ``views/lrc_top_b_slow.lib`` runs from
+348.8 to 415.7 ps over the input slews, against A's 346.3 to 413.0 ps. B's flat
+timing over both levels (``make flat-timing-b``, release 1.3's sign-off run)
+gives +39.2 ps of setup and +11.2 ps of hold between registers, 76.2 ps of
+skew and 393.7 ps of insertion delay at the slow corner. Its
 sign-off run is recorded with A's in ``runs/signoff.csv``, and its limits file
 is among the locked limits.

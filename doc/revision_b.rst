@@ -398,13 +398,14 @@ its count. Its early run passed the lock, sdc, constrained and exceptions
 checks on B's constraints. The slacks in the table are the flow's figures;
 sign-off's timing of those builds was not run.
 
-On the layouts of release 1.2, the unchanged ECO adds 76 cells and sizes one
-of A's hold cells (0.16% of A's 47,943), and the flow reads B at +44.9 ps of
-setup and +12.5 ps of hold, with 56.0 ps left on the sector return paths.
-Sign-off's slack check reads +42.7 ps and +12.1 ps. The whole sign-off runs of
-both revisions are recorded in ``runs/signoff.csv`` and the run record
-"Release 1.2". Release 1.1 added 133 cells and read +31.2 ps and +13.2 ps, and
-release 1.0 added 80 cells and resized 5 and read +17.7 ps and +11.1 ps.
+On the layouts of release 1.3, the unchanged ECO adds 128 cells and sizes
+three of A's port buffers on the sector return paths (0.29% of A's 45,487).
+The flow reads B at +39.0 ps of setup and +11.6 ps of hold, with 58.2 ps left
+on the sector return paths, and sign-off's slack check reads +44.3 ps and
++12.9 ps. The whole sign-off runs of both revisions are recorded in
+``runs/signoff.csv`` and the run record "Release 1.3"; the ECO's figures on
+earlier releases are in the run record "Revision B: the ECO on the routed
+top" and in each release's run record.
 
 Open items
 ==========

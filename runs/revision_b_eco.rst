@@ -164,6 +164,14 @@ changed cells, 0.16% of A's 47,943. A's sector return paths had 64.1 ps with
 B's budgets before the move and 56.0 ps after it, and B's worst path anywhere
 44.9 ps of setup and 12.5 ps of hold, by the flow's timing.
 
+On the top of release 1.3, whose placement keeps none of its own buffering, B's
+unchanged ECO script added 128 cells and sized three of A's port buffers on
+the sector return paths, which hold repair had made delay cells (HB2xp67),
+back to BUFx2: 131 changed cells, 0.29% of A's 45,487.
+A's sector return paths had 67.7 ps with B's budgets before the move and
+58.2 ps after it, and B's worst path anywhere 39.0 ps of setup and 11.6 ps of
+hold, by the flow's timing.
+
 Release 1.0's final top, rebuilt from a clean checkout of commit ``2f25d56`` equal to
 the working build, A's sector return paths had 53.5 ps with B's budgets
 before the move and B 22.8 ps after it, by the flow's timing. Five of A's hold
