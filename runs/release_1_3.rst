@@ -51,9 +51,11 @@ and the tops' once ``make signoff`` had ended. Excerpts of all six runs are in
      - +44.3 ps
      - +12.9 ps
      - 308.79 mW
-     - 2.27% (VDD)
+     - 2.27%, 2.19%
 
-The partition's recorded figures equal those of release 1.2. The own checks
+The partition's recorded figures equal those of release 1.2. The VSS drop of
+revision B is read from the repeat run below; the other figures are those of
+the runs on ``1d34888``, and the repeat gave the same. The own checks
 that ``make signoff`` runs after the three recorded runs all passed: flat
 timing of A (+63.6 ps setup, +11.2 ps hold, skew 73.7 ps and insertion
 392.5 ps at the slow corner, 45.8 ps and 210.2 ps at the fast one) and of B
@@ -62,6 +64,21 @@ cells, 8.0% over about 127,000, reported), the scan shift (16 of 16 chains in
 the partition, 88 of 88 at the top in A and B), the four-state reset (2 of 2,
 4 of 4 in A and B), the fault cases of each (9 of 9, 10 of 10, 2 of 2, 1 of
 1), the feed check at both levels and B's equivalence with A.
+
+Repeat run
+==========
+
+``make signoff`` ran again from a clean checkout of commit ``132b890``, whose
+design, constraints, flow and sign-off files equal those of ``1d34888`` (the
+commits between change documents, records and ``signoff/pending``'s text),
+with an empty build folder and the same job count, in 70 min 19 s. The
+partition, revision A's top and revision B's top gave SIGNOFF PASS (29, 30
+and 31 checks, the lock check among them), the ``runs/signoff.csv`` that the
+three runs wrote equals the committed one byte for byte, and every own check
+passed with the figures above (flat timing, targets, scan shift, four-state
+reset, fault cases, feed check, B equal to A). Revision B's drop is 2.27% on
+``VDD`` and 2.19% on ``VSS`` there (``ir`` check, 2.2686% and 2.1891%), A's
+2.27% and 2.19% (2.2653% and 2.1853%). The release runs were not repeated.
 
 Release 1.2 against 1.3
 =======================
@@ -129,7 +146,8 @@ Release 1.2 against 1.3
 Time
 ====
 
-``make signoff`` took 2 h 39 min here against 68 minutes for release 1.2, and
-the tops' release runs 93 and 90 minutes against 51 and 45, on the same kind
-of machine and the same job counts. The runs' reports do not say why, and the
-difference was not looked into.
+``make signoff`` took 2 h 39 min on ``1d34888`` and 70 min 19 s in the
+repeat, against 68 minutes for release 1.2, and the tops' release runs 93 and
+90 minutes against 51 and 45, on the same kind of machine and the same job
+counts. The runs' reports do not say why, and the difference was not looked
+into.
